@@ -1,0 +1,345 @@
+Pantin-CGP specification
+========================
+
+Pantin-CGP is the catenary geometry processor of a train-roof overhead-line inspection
+ASIC. Two upward-looking line-scan cameras each deliver a 4,096-pixel line every 2,048
+cycles of the 120 MHz core clock. The block finds the contact and messenger wires in each
+line, pairs the two views, triangulates each pair into height and stagger, rotates the
+result by the carbody roll from a Kalman filter fed by an IMU, and sends the points out as
+64-bit words. It is one hard block in IHP SG13G2 with seven single-port SRAMs, implemented
+flat as the level ``pantin_cgp``. The ports, registers and the outcome of requests that
+meet are given in doc/interface.rst.
+
+The sizing parameter is ``CANDIDATES`` (N below), the number of wire candidates kept per
+line and camera. It lies between 8 and 16 and is set in ``rtl/cgp_pkg.sv``.
+
+Data flow
+---------
+
+Each camera has its own front end. Beats are registered at the port, the ridge filter
+computes two responses per cycle, and the peak detector keeps the N strongest local
+maxima of the line in position order. At the end of a well-framed line the list is handed
+to the pair selector with the line's start-of-line time and line number, and the front
+end starts the next line. The pair selector pairs lists whose start-of-line times lie
+within 1,024 cycles of each other and admits the pair to the matcher when the output
+queue has room for it. The matcher aligns the two lists by dynamic programming, one
+anti-diagonal per cycle, once for the contact layer and once for the messenger layer, and
+emits the matched pairs. Each pair is triangulated through the two calibration tables,
+rotated by the current roll estimate and written to the output queue.
+
+=================== ====================== ========================================================
+Unit                Module                 Function
+=================== ====================== ========================================================
+line receiver       ``cgp_line_rx``        AXI4-Stream slave, line framing, framing error count
+ridge filter        ``cgp_ridge_filter``   7-tap symmetric filter, two lanes, coefficient set copy
+peak detector       ``cgp_peak_detect``    local maxima, threshold profile, subpixel centre, candidate list
+candidate history   ``cgp_history``        writes each line's candidates to a ring, freezes on request
+pair selector       ``cgp_pair_select``    two lists per camera, pairing by start-of-line time, queue room
+matcher             ``cgp_matcher``        score units, N-row add-compare-select array, match chain, two layer passes
+track table         ``cgp_track_table``    eight tracks, snapshot per line pair, update from points
+triangulation       ``cgp_triangulate``    calibration lookup and interpolation, division, height and stagger
+roll filter         ``cgp_roll_kalman``    IMU link, three-state Kalman filter, CORDIC
+rotation            ``cgp_rotate``         rotation of stagger and height by roll
+output queue        ``cgp_out_queue``      512 x 64 SRAM FIFO, AXI4-Stream master, room accounting
+APB bridge          ``cgp_apb_bridge``     APB3 slave on ``pclk``, toggle handshake into the core
+register file       ``cgp_regs``           control and status registers, table access
+=================== ====================== ========================================================
+
+Wrappers isolate the kit cells: ``cgp_sram_512x64``, ``cgp_sram_512x32`` and
+``cgp_sram_256x16`` for the SRAMs, ``cgp_clock_gate`` for ``sg13g2_slgcp_1``, ``cgp_sync``
+for two-flop synchronizers and ``cgp_reset_sync`` for the reset synchronizers.
+
+Processing
+----------
+
+The rules below define every bit of the point stream. Arithmetic is on integers of
+unlimited width unless a width is stated. ``>>>`` is an arithmetic shift right (rounding
+toward minus infinity), ``sat_s(v, n)`` limits v to the signed n-bit range,
+``sat_u(v, n)`` to the unsigned n-bit range, and ``wrap(v, n)`` takes v modulo 2^n as a
+signed n-bit number. A division written ``div0(a, b)`` truncates toward zero.
+
+Ridge filter
+~~~~~~~~~~~~
+
+The pixels of a line are p[0] to p[4095], unsigned 10-bit. With the coefficients c0 to c3
+(signed 12-bit) of the set in use for the line, the response at pixel n, for n from 3 to
+4092, is::
+
+    r[n] = c0*p[n] + c1*(p[n-1] + p[n+1]) + c2*(p[n-2] + p[n+2]) + c3*(p[n-3] + p[n+3])
+    R[n] = sat_s(r[n] >>> 4, 16)
+
+Pixels 0 to 2 and 4093 to 4095 have no response.
+
+Peak detector
+~~~~~~~~~~~~~
+
+The threshold profile T[0..255] (signed 16-bit) gives one threshold per 16 pixels. Pixel
+n, for n from 4 to 4091, is a peak when::
+
+    R[n] > R[n-1]  and  R[n] >= R[n+1]  and  R[n] > T[n >> 4]
+
+Two neighbouring pixels can never both be peaks. The subpixel centre of a peak comes from
+the parabola through its three responses a = R[n-1], b = R[n], c = R[n+1]::
+
+    D = 2*b - a - c          (D > 0)
+    M = c - a                (|M| <= D)
+    f = div0(8*M, D)         (-8 <= f <= 8)
+    position  = 16*n + f     (unsigned 16-bit, 1/16 pixel)
+    amplitude = b            (signed 16-bit)
+
+The candidate list holds up to N candidates in increasing position. Peaks arrive in
+increasing position. A new peak is appended while the list has fewer than N entries. When
+the list is full, the entry with the smallest amplitude is found (the lowest index among
+equals). If the new amplitude is greater than that, the entry is removed, the entries
+after it move down one place and the new peak is appended; otherwise the new peak is
+discarded.
+
+At the end of a well-framed line the list, its count (0 to N), the line's start-of-line
+time and its line number are handed on. A malformed line hands nothing on.
+
+Pair selection
+~~~~~~~~~~~~~~
+
+Each camera holds up to two finished lists, oldest first. When a camera finishes a list
+while holding two, its oldest is dropped and counted in UNPAIRED of that camera. When both
+cameras hold a list, the oldest of each are compared. With ``dt = wrap(s0 - s1, 16)``, the
+difference of their start-of-line times:
+
+* if ``|dt| <= 1024`` the two form a line pair;
+* otherwise the list with the earlier time (camera 0 if ``dt < 0``, else camera 1) is
+  dropped and counted in UNPAIRED of its camera.
+
+A line pair waits until the matcher is free. It is then admitted if the output queue has
+room for it::
+
+    512 - words_in_queue - N * lines_in_flight >= N
+
+where ``lines_in_flight`` counts the admitted line pairs whose last word has not yet been
+written into the queue. Otherwise the pair is dropped whole and counted in QUEUE_DROP.
+Either way both lists leave the selector. Because a line pair never produces more than N
+words, the queue never overflows and a line is never cut. An admitted pair is counted in
+LINES.
+
+Matcher
+~~~~~~~
+
+Camera 0's list of a pair has n0 candidates (x0[i], a0[i]) and camera 1's has n1
+candidates (x1[j], a1[j]), with i and j counted from 1. When the pair is admitted, the
+matcher copies a pending matcher set and takes a snapshot of the track table. The pair is
+matched in two passes over the same candidates: pass L = 0 (contact layer) and then
+L = 1 (messenger layer). A candidate matched in pass 0 is used.
+
+Score. For each i and j, with ``d = x0[i] - x1[j]`` (signed 17-bit)::
+
+    dist_start = |d - start[L]|
+    dist_track = min over valid snapshot tracks t of layer L of |d - disparity[t]|
+    t_best     = the lowest t that reaches dist_track
+    if the layer has a valid track and dist_track <= dist_start:
+        dist = dist_track, track = t_best, new = 0
+    else:
+        dist = dist_start, track = 0,      new = 1
+
+    pa = (min(|a0[i] - a1[j]| >> 4, 4095) * w_amp)  >> 4
+    pd = (min(dist, 4095)              * w_disp) >> 4
+    s  = bonus - pa - pd
+
+The pair (i, j) is allowed when ``s > 0``, ``dist <= reach[L]``, and in pass 1 neither
+candidate i of camera 0 nor candidate j of camera 1 is used.
+
+Alignment. D and L are defined for 0 <= i <= n0 and 0 <= j <= n1. D(i, 0) = D(0, j) = 0 and
+L(i, 0) = L(0, j) = none. For i, j >= 1::
+
+    up   = D(i-1, j) - occlusion
+    left = D(i, j-1) - occlusion
+    if allowed(i, j) and D(i-1, j-1) + s(i, j) >= max(up, left):
+        D(i, j) = D(i-1, j-1) + s(i, j);  L(i, j) = (i, j);  prev(i, j) = L(i-1, j-1)
+    else if up >= left:
+        D(i, j) = up;    L(i, j) = L(i-1, j)
+    else:
+        D(i, j) = left;  L(i, j) = L(i, j-1)
+
+D fits in 20 bits, signed. L is the latest match on the best path to (i, j), and prev
+links each match to the one before it on its path.
+
+Pairs. The pairs of a pass are found by following the chain from ``L(n0, n1)`` through
+prev until none. They come out right to left. Each carries i, j, its track, its new flag
+and its score s. After pass 0, the candidates of its pairs are marked used, and pass 1
+runs with the messenger layer's start, reach and tracks. A pass with n0 = 0 or n1 = 0 has
+no pairs.
+
+Output. The line pair's words are pass 0's pairs in chain order, then pass 1's pairs in
+chain order. The last of them carries ``last``. A line pair with no pair in either pass
+sends one marker word (doc/interface.rst). The quality of a pair is::
+
+    q = max(1, min(15, s >> 8))
+
+and is replaced by 0 as stated under Triangulation.
+
+Track table
+~~~~~~~~~~~
+
+The table has eight entries, each with a valid bit, a layer, a predicted camera 0 position
+``position`` (unsigned 16-bit), a predicted disparity ``disparity`` (signed 16-bit), both
+in 1/16 pixel, and a miss count (4 bits).
+
+Snapshot. When a line pair is admitted, each valid track that had no update since the
+previous snapshot first has its miss count raised by one, and a track whose count then
+reaches the miss limit is invalidated (a limit of 0 invalidates none). Then the valid bit,
+layer and disparity of every entry are copied into the matcher's snapshot, which is used
+for both passes of the pair.
+
+Update. Each point of quality 1 or more updates the table, in the order in which the
+points are computed, with its camera 0 position x0, its disparity
+``ds = sat_s(x0 - x1, 16)`` and its height h before rotation:
+
+* with ``new = 0``, track t gets ``position += (x0 - position) >>> 2`` and
+  ``disparity += (ds - disparity) >>> 2``, its miss count is cleared and it is marked
+  updated (both results stay between the old value and the new one, so nothing wraps);
+* with ``new = 1``, the lowest invalid entry, if there is one, becomes valid with
+  ``position = x0``, ``disparity = ds``, miss count 0, marked updated, and layer 1
+  (messenger) when h is greater than the layer boundary, else 0.
+
+A line pair is admitted to the matcher only after every point of the previous pair has
+left the triangulation, so its snapshot holds every update of the previous pair.
+
+A track clear invalidates every entry.
+
+Triangulation
+~~~~~~~~~~~~~
+
+Each calibration table holds 2,048 ray slopes T[k] (signed 16-bit, 2^-12 units), four to a
+64-bit row: entry k is bits ``16*(k mod 4) + 15`` to ``16*(k mod 4)`` of row ``k >> 2``.
+Entry k belongs to pixel 2k. For a candidate at position x::
+
+    k     = x >> 5
+    frac  = x & 31
+    k1    = min(k + 1, 2047)
+    slope = T[k] + (((T[k1] - T[k]) * frac) >>> 5)
+
+The interpolated slopes of the pair are t0 (camera 0's table and position) and t1
+(camera 1's). With the baseline B::
+
+    q = t0 - t1
+    if q <= 0:  h = 65535, y = 0, invalid geometry
+    else:
+        h = min(floor(B * 4096 / q), 65535)
+        y = sat_s((h * (t0 + t1)) >>> 13, 16)
+
+A pair with invalid geometry, or any pair whose calibration read starts while
+``CTRL.cal_update`` is set, gets quality 0. A marker word is not triangulated.
+
+Rotation
+~~~~~~~~
+
+With the sine s and cosine c (signed 16-bit, 2^-14 units) in effect::
+
+    y' = sat_s((y*c - h*s) >>> 14, 16)
+    h' = sat_u((y*s + h*c) >>> 14, 16)
+
+y' and h' are the stagger and height of the point word.
+
+Roll filter
+~~~~~~~~~~~
+
+The state is the roll phi, the roll rate w and the gyro bias b, each signed 24-bit, in
+units of 2^-24 turn (rates per sample). A sample carries the gyro reading g and the
+accelerations ay (lateral) and az (vertical), each signed 16-bit. With the gains K0, K1,
+K2 and the gyro scale G (unsigned 16-bit)::
+
+    gs  = sat_s((g * G) >>> 8, 24)
+    wp  = sat_s(gs - b, 24)
+    pp  = wrap(phi + wp, 24)
+    z   = atan2_cordic(ay, az) << 4
+    e   = wrap(z - pp, 24)
+    phi = wrap(pp + ((e * K0) >>> 16), 24)
+    w   = sat_s(wp + ((e * K1) >>> 16), 24)
+    b   = sat_s(b - ((e * K2) >>> 16), 24)
+    (c, s) = sincos_cordic(phi >>> 4)
+
+The gains are the steady-state Kalman gains for the filter's noise model, computed off
+line and loaded by the host, so the block needs no divider. After reset phi, w and b are 0,
+c is 16,384 and s is 0.
+
+Both CORDIC functions work on 20-bit angles in units of 2^-20 turn, with the table
+``A[i] = round(atan(2^-i) * 2^20 / (2*pi))`` for i = 0 to 15 (131072, 77376, 40884,
+20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5). Every shift is ``>>>``
+and every update within an iteration uses the values from before it.
+
+``atan2_cordic(y, x)``, with x = az and y = ay::
+
+    z = 0
+    if x < 0 and y >= 0:  (x, y, z) = (y, -x, 262144)
+    if x < 0 and y < 0:   (x, y, z) = (-y, x, -262144)
+    for i in 0..15:
+        if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+        else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+    return wrap(z, 20)
+
+``sincos_cordic(theta)``, theta a 20-bit angle::
+
+    negate = 0
+    if theta > 262144:   theta = theta - 524288, negate = 1
+    if theta < -262144:  theta = theta + 524288, negate = 1
+    (x, y, z) = (9949, 0, theta)
+    for i in 0..15:
+        if z >= 0:  (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+        else:       (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+    if negate:  (x, y) = (-x, -y)
+    return (min(max(x, -16384), 16384), min(max(y, -16384), 16384))
+
+Timing and latency
+------------------
+
+The matcher spends one cycle per anti-diagonal, 2N - 1 cycles for the forward pass of a
+layer plus the pipeline of its score units, and one cycle per pair on the chain. The last
+pass-0 pair is held until pass 1's forward pass shows whether a pass-1 pair follows, so
+its ``last`` bit is right. The worst case for latency is a line pair whose only pairs
+belong to the messenger layer. The latency budget is derived in the section on RTL
+results once the units are built.
+
+Memories
+--------
+
+================ ================================== ============= ==================== ===============
+Instance         Macro                              Size (um)     Written by           Read by
+================ ================================== ============= ==================== ===============
+u_cal0, u_cal1   RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 APB                triangulation, APB
+u_thr0, u_thr1   RM_IHPSG13_1P_256x16_c2_bm_bist    236.80 x 118.78 APB                peak detector, APB
+u_hist0, u_hist1 RM_IHPSG13_1P_512x32_c2_bm_bist    416.64 x 191.34 peak detector      APB
+u_outq           RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 rotation           output port
+================ ================================== ============= ==================== ===============
+
+A macro's clock-to-output at the slow corner is about 6.5 ns for the 512-word macros and
+5.0 ns for the 256-word ones, so every data output is captured by a flop with no logic in
+front of it, and addresses, write data and enables come straight from flops. The flops
+that drive macro pins, and the flops that hold a table access's address and data, have
+no reset. Only the enables are reset, so a reset that falls during a table write lets
+the write complete with its own address and data or stops it, and never writes another
+row.
+
+Clocks, resets and modes
+------------------------
+
+========= ====== ============ ====================================================
+Clock     Port   Period       Domain
+========= ====== ============ ====================================================
+``clk``   clk    8.333 ns     every datapath, register and SRAM
+``pclk``  pclk   20 ns        APB side of the bridge, asynchronous to ``clk``
+========= ====== ============ ====================================================
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and released through a reset
+synchronizer in their own domain. Each reset is also synchronized into the other domain,
+where it clears that side's half of the bridge handshake as a synchronous clear. Crossings
+use the bridge's request and acknowledge toggles through two-flop synchronizers, with
+address and data held stable while a toggle crosses. Every crossing and asynchronous input
+is bounded by a maximum delay of one core period.
+
+In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift
+mode ``shift`` both are 1, ``clk`` and ``pclk`` are driven in phase at 25 MHz, and the
+resets are held inactive. Every flop is a scan flop, in eight chains balanced within 10%.
+The ``pclk`` flops end chain 7 behind a lockup latch. No chain ends on a synchronizer's
+first stage. Clock gates with a test enable serve the matcher, the triangulation and
+rotation pipeline, the roll filter, the candidate lists, the track table and the
+configuration registers.
+
+The block is implemented flat as one level, so timing across a hierarchy does not arise.
