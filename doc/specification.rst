@@ -95,12 +95,15 @@ after it move down one place and the new peak is appended; otherwise the new pea
 discarded.
 
 At the end of a well-framed line the list, its count (0 to N), the line's start-of-line
-time and its line number are handed on. A malformed line hands nothing on.
+time and its line number are handed on. A malformed line hands nothing on and gets no
+line number, but a pending filter set is still copied at its first beat when that beat
+carried ``tuser``.
 
 Pair selection
 ~~~~~~~~~~~~~~
 
-Each camera holds up to two finished lists, oldest first. When a camera finishes a list
+Each camera holds up to two finished lists, oldest first. When both cameras finish a
+list in the same cycle, camera 0's is taken first. When a camera finishes a list
 while holding two, its oldest is dropped and counted in UNPAIRED of that camera. When both
 cameras hold a list, the oldest of each are compared. With ``dt = wrap(s0 - s1, 16)``, the
 difference of their start-of-line times:
@@ -134,7 +137,7 @@ Score. For each i and j, with ``d = x0[i] - x1[j]`` (signed 17-bit)::
     dist_start = |d - start[L]|
     dist_track = min over valid snapshot tracks t of layer L of |d - disparity[t]|
     t_best     = the lowest t that reaches dist_track
-    if the layer has a valid track and dist_track <= dist_start:
+    if the layer has a valid track and dist_track <= reach[L]:
         dist = dist_track, track = t_best, new = 0
     else:
         dist = dist_start, track = 0,      new = 1
@@ -142,6 +145,9 @@ Score. For each i and j, with ``d = x0[i] - x1[j]`` (signed 17-bit)::
     pa = (min(|a0[i] - a1[j]| >> 4, 4095) * w_amp)  >> 4
     pd = (min(dist, 4095)              * w_disp) >> 4
     s  = bonus - pa - pd
+
+A track within reach is always preferred to the start disparity, so a wire that is
+tracked keeps its track number and creates no second track near the start disparity.
 
 The pair (i, j) is allowed when ``s > 0``, ``dist <= reach[L]``, and in pass 1 neither
 candidate i of camera 0 nor candidate j of camera 1 is used.
@@ -202,7 +208,12 @@ points are computed, with its camera 0 position x0, its disparity
 A line pair is admitted to the matcher only after every point of the previous pair has
 left the triangulation, so its snapshot holds every update of the previous pair.
 
-A track clear invalidates every entry.
+A miss count saturates at 15, and a track is invalidated when its count is equal to or
+greater than a nonzero limit. Every snapshot clears the updated marks after the ageing,
+so a track created or updated since the previous snapshot is not aged. A track clear
+resets the valid bits only. Position, disparity and miss count keep their values and
+read back. A line pair dropped for queue room neither copies a pending matcher set nor
+ages the tracks.
 
 Triangulation
 ~~~~~~~~~~~~~

@@ -224,7 +224,7 @@ def score(x0, a0, x1, a1, layer, settings, snapshot):
                 dist_track = distance
                 best = t
 
-    if dist_track is not None and dist_track <= dist_start:
+    if dist_track is not None and dist_track <= settings.reach[layer]:
         dist, track, new = dist_track, best, 0
     else:
         dist, track, new = dist_start, 0, 1

@@ -154,7 +154,11 @@ def test_score():
     snapshot[0] = (1, 0, 1150)
     assert cgp.score(3000, 0, 1800, 0, 0, matcher, snapshot)[1:] == (50, 0, 0)
     assert cgp.score(3000, 0, 1800, 0, 1, matcher, snapshot)[1:] == (0, 2, 0)
-    assert cgp.score(2000, 0, 1000, 0, 0, matcher, snapshot)[1:] == (0, 0, 1)
+    assert cgp.score(2000, 0, 1000, 0, 0, matcher, snapshot)[1:] == (150, 0, 0)
+
+    # a track beyond reach leaves the pair to the start disparity
+    far = settings(start=(1000, 5000), reach=(100, 100))
+    assert cgp.score(2000, 0, 1000, 0, 0, far, snapshot)[1:] == (0, 0, 1)
 
 
 def test_match_two_pairs_right_to_left():
