@@ -131,12 +131,17 @@ effect. A write to a read-only register or field is ignored without an error.
 Resets
 ------
 
+Both resets are synchronized in assertion as well as release, so ``clk`` must run for at
+least three cycles while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low. No
+register or macro enable then changes inside a setup or hold window when a reset pin
+falls, and a table write is either made with its own row and data or not made.
+
 =================================== ==============================================================
 Event                               Outcome
 =================================== ==============================================================
-``rst_n`` low                       every core register, counter, list, track, queue word and the roll filter state is cleared; configuration registers return to their reset values; ``cam0_tready``, ``cam1_tready``, ``imu_ready`` and ``pts_tvalid`` are low
+``rst_n`` low                       from the third ``clk`` edge after ``rst_n`` falls, every core register, counter, list, track, queue word and the roll filter state is cleared, configuration registers return to their reset values, and ``cam0_tready``, ``cam1_tready``, ``imu_ready`` and ``pts_tvalid`` are low; until then the core runs on, and whatever it accepted is lost to the reset
 ``rst_n`` rises                     two ``clk`` cycles later the core runs; a camera beat offered in the first cycle after that is accepted, and beats before the next ``tuser`` are discarded
-``presetn`` low                     the APB side is cleared; the core keeps running with its configuration; a core response to a transfer that the reset cut short is dropped
+``presetn`` low                     from the third ``pclk`` edge after ``presetn`` falls, the APB side is cleared; the core keeps running with its configuration; a core response to a transfer that the reset cut short is dropped
 either reset low                    the bridge's request and acknowledge toggles on both sides are cleared, so no transfer is replayed or lost; every transfer is answered with ``pslverr`` until both sides are out of reset
 either reset                        table contents (calibration, threshold, history) are kept
 ``rst_n`` during a table write      the write is completed with its own address and data, or not made at all; no other row is written

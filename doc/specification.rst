@@ -338,8 +338,11 @@ Clock     Port   Period       Domain
 ``pclk``  pclk   20 ns        APB side of the bridge, asynchronous to ``clk``
 ========= ====== ============ ====================================================
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and released through a reset
-synchronizer in their own domain. Each reset is also synchronized into the other domain,
+``rst_n`` and ``presetn`` are asynchronous, active low, and pass through a two-flop
+reset synchronizer in their own domain, which synchronizes assertion as well as release.
+A reset pin that falls just before a clock edge therefore never clears some flops of a
+table write's path while others capture the write, and no macro enable falls inside the
+macro's setup or hold window. The clock must run while its reset is low. Each reset is also synchronized into the other domain,
 where it clears that side's half of the bridge handshake as a synchronous clear. Crossings
 use the bridge's request and acknowledge toggles through two-flop synchronizers, with
 address and data held stable while a toggle crosses. Every crossing and asynchronous input

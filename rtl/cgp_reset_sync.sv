@@ -8,14 +8,11 @@ module cgp_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // assertion is synchronized too, so no register or macro enable ever changes inside a
+  // setup or hold window when the reset pin falls; the clock must run during reset
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   // scan shift holds the resets inactive, so the synchronizer is bypassed in test mode
