@@ -1,7 +1,7 @@
 package cgp_pkg;
 
   // candidates kept per line and camera
-  localparam int CANDIDATES = 12;
+  localparam int CANDIDATES = 8;
 
   localparam int INDEX_BITS = $clog2(CANDIDATES);
   localparam int COUNT_BITS = $clog2(CANDIDATES + 1);
