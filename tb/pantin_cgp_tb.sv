@@ -914,9 +914,10 @@ module pantin_cgp_tb;
     $display("%0d point words of %0d line pairs checked, %0d cycles", expected_head, pair_count, cycle);
     if (expected_head < expected_count)
       fail($sformatf("%0d point words never arrived", expected_count - expected_head));
-    if (errors == 0)
-      $display("BENCH PASS %s", test_name);
-    else
+    if (errors == 0) begin
+      $display("run %s passed", test_name);
+      $display("BENCH PASS");
+    end else
       $display("BENCH FAIL %s: %0d errors, first at %s", test_name, errors, first_error);
     $finish;
   endtask

@@ -40,7 +40,7 @@ for run in $runs; do
   timeout 300 "$build/obj/Vpantin_cgp_tb" "+test=$run" +period_ns=8.333 > "$build/$run.log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v '^- ' "$build/$run.log" | tail -n 1)
-  if [ $status -ne 0 ] || ! echo "$verdict" | grep -q '^BENCH PASS' || grep -q 'BENCH FAIL\|%Error\|Assertion' "$build/$run.log"; then
+  if [ $status -ne 0 ] || ! echo "$verdict" | grep -qx 'BENCH PASS' || grep -q 'BENCH FAIL\|%Error\|Assertion' "$build/$run.log"; then
     failed=$((failed + 1))
     verdict="FAIL ($verdict)"
   fi
