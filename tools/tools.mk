@@ -1,0 +1,23 @@
+# synthesis
+SYNTH_THREADS   ?= 4
+SYNTH_DONT_USE  ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl?* \
+                   sg13g2_ebufn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+SYNTHESIZE       = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SRAM_MACROS="$(SRAM_MACROS)" \
+                   SYNTH_SDC=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl
+SYNTH_SUMMARY    = grep -E "FLOW-040|PROOF-001"
+
+# place and route runs the open flow's scripts
+PNR_EXE         ?= /usr/local/bin/laypnr
+FLOW_TOOL_VARS   = OPENROAD_EXE=$(PNR_EXE)
+
+# equivalence of a flow netlist with the RTL, scan held off
+EQUIV_LIBS       = $(SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+EQUIV_CHECK      = $(PYTHON) tools/equiv.py --hints $(BUILD)/synth/stages $(BUILD)/synth/hints --lib $(EQUIV_LIBS) --rtl $(RTL) \
+                   --threads $(NUM_CORES)
+
+# simulation
+SIMULATOR       ?= poppy
+
+# the target by the tool's name
+.PHONY: eqcheck
+eqcheck: equivalence
