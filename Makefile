@@ -1,0 +1,127 @@
+include tools/tools.mk
+
+PYTHON     ?= python3
+NUM_CORES  ?= 4
+RTL        ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC  ?= constraints/func.sdc
+BUILD      := build/flow
+STAMPS     := $(BUILD)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SLOW_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export PLATFORM_DIR PDK_ROOT NUM_CORES
+
+NETLIST    := $(BUILD)/synth/pantin_cgp.v
+OUTLINE    := $(if $(wildcard flow/outline.mk),flow/outline.mk,$(BUILD)/outline.mk)
+WORK       := $(abspath $(BUILD))/orfs
+RESULTS    := $(WORK)/results/ihp-sg13g2/pantin_cgp/base
+LOGS       := $(WORK)/logs/ihp-sg13g2/pantin_cgp/base
+ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+              WORK_HOME=$(WORK) OUTLINE=$(abspath $(OUTLINE)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+LAYOUT_TOOL = $(PNR_EXE) -exit -no_init
+
+FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.cfg flow/outline.py constraints/func.sdc tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan global-place place early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+all: place
+
+# a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
+# checksums and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+
+$(STAMPS)/floorplan.sum: $(NETLIST) $(OUTLINE) FORCE
+	$(call stamp,$(NETLIST) $(OUTLINE) $(FLOW_FILES))
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+cells: $(NETLIST)
+	@$(PYTHON) scripts/count_cells.py $(NETLIST) --target 31000
+
+# floorplan, from the outline that puts the scan netlist at 50% of the free core area
+$(BUILD)/outline.mk: $(NETLIST) flow/outline.py
+	$(PYTHON) flow/outline.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
+	    --lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) -o $@ | tee $(BUILD)/outline.txt
+
+# once the outline is frozen into flow/outline.mk, every revision is laid out in it
+freeze-outline: $(BUILD)/outline.mk
+	cp $< flow/outline.mk
+
+floorplan: $(BUILD)/floorplan.def
+$(BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
+	rm -rf $(WORK)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	    do-2_floorplan do-2_floorplan.sdc
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(LAYOUT_TOOL) flow/export.tcl
+
+# placement: global placement with scan stitching, then repair, detailed placement and timing repair
+global-place: $(BUILD)/global_place.def
+$(BUILD)/global_place.def: $(BUILD)/floorplan.def
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$@ VERILOG=$(BUILD)/global_place.v $(LAYOUT_TOOL) flow/export.tcl
+	ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc REPORT=$(BUILD)/global_place.rpt \
+	    LOGS="$(LOGS)/1_synth.log $(LOGS)/3_3_place_gp.log" $(LAYOUT_TOOL) flow/checks.tcl
+
+place: $(BUILD)/placed.def
+$(BUILD)/placed.def: $(BUILD)/global_place.def
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/3_6_place_repair_timing.odb DEF=$@ VERILOG=$(BUILD)/placed.v $(LAYOUT_TOOL) flow/export.tcl
+	ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC=$(RESULTS)/3_place.sdc REPORT=$(BUILD)/placed.rpt \
+	    LOGS="$(LOGS)/3_4_place_resized.log $(LOGS)/3_6_place_repair_timing.log" LEGAL=1 $(LAYOUT_TOOL) flow/checks.tcl
+
+$(BUILD)/global_place.v: $(BUILD)/global_place.def ;
+$(BUILD)/placed.v: $(BUILD)/placed.def ;
+
+# checks on the placed design
+PLACED_DEF ?= $(BUILD)/placed.def
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(BUILD)/floorplan.def \
+	    --config flow/config.mk --pin-order flow/pin_order.cfg --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.def
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+check-floorplan-test:
+	$(PYTHON) tests/check_floorplan_test.py
+
+SIGNOFF_CONFIG ?= signoff/pantin_cgp.toml
+EARLY_DEF ?= $(BUILD)/placed.def
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+FLOW_NETLIST ?= $(BUILD)/placed.v
+equivalence: $(FLOW_NETLIST)
+	$(EQUIV_CHECK) --netlist $(FLOW_NETLIST) --work $(BUILD)/equivalence
+
+# the CI flow stops at global placement
+ci-flow:
+	$(MAKE) global-place
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/global_place.def
+	$(MAKE) equivalence FLOW_NETLIST=$(BUILD)/global_place.v
+	$(MAKE) early EARLY_DEF=$(BUILD)/global_place.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# simulation and testbench targets (sim, bench, cases, model-test) follow
