@@ -297,8 +297,10 @@ module cgp_matcher
 
   always_comb begin
     final_latest = '0;
-    if (pair_count0 != '0 && pair_count1 != '0) begin
-      final_latest = row_latest[pair_count0];
+    for (int r = 1; r <= N; r++) begin
+      if (pair_count0 == COUNT_BITS'(r) && pair_count1 != '0) begin
+        final_latest = row_latest[r];
+      end
     end
   end
 

@@ -195,7 +195,11 @@ module cgp_regs (
       6'd27: register_data = {sine, cosine};
       default: begin
         if (register_index >= 6'(CONFIG_FIRST) && register_index < 6'(CONFIG_FIRST + CONFIG_COUNT)) begin
-          register_data = config_word[config_index];
+          for (int r = 0; r < CONFIG_COUNT; r++) begin
+            if (config_index == 4'(r)) begin
+              register_data = config_word[r];
+            end
+          end
         end else if (register_index[5:4] == 2'b10 && !register_index[0]) begin
           register_data = {track_disparity[16*track +: 16], track_position[16*track +: 16]};
         end else if (register_index[5:4] == 2'b10) begin
