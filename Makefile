@@ -125,3 +125,24 @@ clean:
 FORCE:
 
 # simulation and testbench targets (sim, bench, cases, model-test) follow
+
+include tools/checks.mk
+include checks/checks.mk
+
+.PHONY: model-test cases bench function ci
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) tb/gen_cases.py
+
+bench:
+	sh tb/run.sh
+
+# sign-off's function group on the RTL: lock, design, bench runs, coverage, mutants and the locked goals
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
+
+# what CI runs on every landing
+ci: model-test check-floorplan-test function ci-flow cells xprop
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

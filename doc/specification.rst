@@ -301,12 +301,64 @@ and every update within an iteration uses the values from before it.
 Timing and latency
 ------------------
 
-The matcher spends one cycle per anti-diagonal, 2N - 1 cycles for the forward pass of a
-layer plus the pipeline of its score units, and one cycle per pair on the chain. The last
-pass-0 pair is held until pass 1's forward pass shows whether a pass-1 pair follows, so
-its ``last`` bit is right. The worst case for latency is a line pair whose only pairs
-belong to the messenger layer. The latency budget is derived in the section on RTL
-results once the units are built.
+The matcher spends one cycle per anti-diagonal and one cycle per pair on the chain. Its
+score units run four register stages ahead of the rows, and the sorted track snapshot
+takes two cycles after admission. The last contact pair is held until the messenger
+pass shows whether a messenger pair follows, so its ``last`` bit is right. The worst case
+for latency is a line pair whose only pairs belong to the messenger layer, with full
+candidate lists.
+
+========================================================== ================
+Step (worst case, full lists, empty queue)                 Cycles
+========================================================== ================
+last beat accepted to the finished candidate list          9
+list to admission in the pair selector                     2
+admission to the first matcher result (messenger only)     4N + 8
+result to the triangulated point (second read included)    17
+rotation                                                   3
+queue bypass to ``pts_tvalid``                             1
+total                                                      4N + 40
+========================================================== ================
+
+At N = 8 this is 72 cycles, which the testbench's ``latency`` run measures, against the
+limit of 112. The limit would allow N up to 18 on latency alone. The matcher is busy for
+about 4N + 10 cycles plus one per pair, far inside the 2,048-cycle line.
+
+Size
+----
+
+``CANDIDATES`` moves the size most. Synthesis at the slow corner gave:
+
+=========== ============== ============ =====================
+N           Logic cells    Registers    Cell area (um2)
+=========== ============== ============ =====================
+8           70,872         12,372       1,863,446 with SRAMs
+10          79,613         14,368       2,029,115 with SRAMs
+12          88,460         16,542       2,208,196 with SRAMs
+=========== ============== ============ =====================
+
+N = 8 lies nearest the planned 31,000 cells and is the setting. The planned figure is
+still exceeded 2.3 times. Trial synthesis of single units at N = 12 put about 42,000
+cells in the matcher (12 score units with two penalty multipliers each, the N x N match
+tables and the rows), 11,000 in the two ridge filters (eight 12 x 11 bit products per
+camera for two pixels a cycle), 9,000 in the two peak detectors, 4,700 in the pair
+selector (two lists per camera and the admitted pair, 2,500 flops), and 15,800 in
+triangulation, rotation and the roll filter.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the base netlist with scan flops, over the core
+area less the seven SRAMs with their 20 um halos (clipped at the core edge) and the
+keep-out. ``flow/outline.py`` sizes the core at an aspect of 1.3 so that this is 50%.
+For the netlist at N = 8 (1,379,693 um2 of cells with scan flops) it gives a core of
+2154.72 x 1655.64 um and a die of 2174.88 x 1678.32 um (3.650 mm2). The SRAMs are placed
+as in the plan's table: hist0 north-west, cal0 on the north edge short of the keep-out,
+thr0 and thr1 back to back on the west edge, cal1 below cal0 with its pins facing it,
+hist1 south-west and outq south-east. Camera 0's pins are on the west edge between thr0
+and hist0, camera 1's between thr1 and hist1, the point stream on the east edge south of
+the keep-out, and the APB, IMU, test, clock and reset pins on the south edge with ``clk``
+at the centre of the group.
 
 Memories
 --------

@@ -1,0 +1,84 @@
+# Pantin-CGP
+
+Pantin-CGP is the catenary geometry processor of a train-roof overhead-line inspection
+ASIC. It takes one 4,096-pixel line from each of two upward-looking line-scan cameras every
+2,048 cycles of its 120 MHz core clock, finds the contact and messenger wires in each line,
+pairs the two views by dynamic programming, triangulates each pair through per-camera
+calibration tables, rotates the result by the carbody roll from an IMU-fed Kalman filter,
+and sends height and stagger as 64-bit points on an AXI4-Stream port. Tables and settings
+load over APB3 on their own clock. The block is one flat hard block in IHP SG13G2 with seven
+single-port SRAMs.
+
+![Placed layout](runs/placed.png)
+
+The picture is the placed design (floorplan, power grid, seven SRAMs, keep-out at the
+north-east corner, pins on the west, east and south edges) from the run recorded in
+runs/04_first_placement.rst.
+
+**The block is not signed off.** The RTL, testbench, constraints and the flow through
+placement are in place; the clock tree, routing, GDS and the whole sign-off run are open
+(signoff/pending and the runs/ records say what stands).
+
+## Targets
+
+Figures are from commit `61ffdc8` and later, CANDIDATES = 8.
+
+| Target (specification) | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | placed WNS +0.361 ns, TNS 0 (before the clock tree) | runs/04_first_placement.rst |
+| Hold at the fast corner | met | placed +0.022 ns, ideal clocks | runs/04_first_placement.rst |
+| Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 cycles per line pair | bench run `workload` |
+| Latency, last pixel to first point | 112 cycles | 72 cycles | bench run `latency` |
+| Cells | about 31,000 | 70,873 logic cells (229%) | `make cells` |
+| Utilization at the floorplan, base netlist | 50% | 50.1% | build/flow/outline.txt |
+| Outline, about 1.3 to 1 | | die 2174.88 x 1678.32 um, 3.650 mm2 (1.296 to 1) | `make floorplan` |
+| Keep-out 140 x 140 um, north-east | no cells, no routing | placement and routing blockages | `make check-floorplan` |
+| Scan, eight chains balanced within 10% | 10% | 1,546 to 1,547 flops (0.1%) | `make scan-shift` |
+| Static IR drop per rail | 3% | not measured yet | |
+| Coverage, lines and branches | 90% | passes | `make function` |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `make function` |
+
+The cell count is 2.3 times the planned 31,000 at the smallest accepted CANDIDATES. The
+count at N = 8, 10 and 12 was 70,872, 79,613 and 88,460. The matcher's score units and
+match tables, the two-lane ridge filters and the pair selector's list storage carry most
+of it (doc/specification.rst, section Size).
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls: the model's own tests, sign-off's
+function group on the RTL (lock, design, bench, coverage, mutants and the locked goals),
+the flow through global placement with the floorplan checks, the equivalence of that
+netlist with the RTL, `signoff run --early` on the placed DEF, the synthesized cell count,
+the four-state reset check and the scan shift simulation.
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist under build/flow/synth/ |
+| `make floorplan`, `make global-place`, `make place` | databases and DEFs under build/flow/ |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
+| `make equivalence` | the last flow netlist proved equal to the RTL |
+| `make early` | sign-off's constraint checks on the placed DEF |
+| `make bench` | the eight testbench runs in Verilator |
+| `make function` | sign-off's function group |
+| `make scan-shift`, `make xprop`, `make clock-tree` | the project's own checks (checks/README.rst) |
+
+The project needs the machine's `signoff` command (the sign-off), the team's synthesis,
+place-and-route, simulation and equivalence tools (tools/README.rst gives them, their
+versions and which step each runs), OpenROAD-flow-scripts with its ihp-sg13g2 platform,
+OpenROAD, Yosys, Verilator, KLayout, the IHP SG13G2 PDK, and Python 3 with pytest.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, top `pantin_cgp` |
+| tb/ | the self-checking testbench and its case generator |
+| model/ | the bit-true reference model and the scene generator |
+| tests/cases/ | generated testbench cases |
+| constraints/ | SDC for the modes `func` and `shift` |
+| flow/ | floorplan, power grid, pin, scan and check scripts, flow settings |
+| checks/ | own checks: scan shift, four-state reset, clock tree |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| doc/ | specification, interface, design review |
+| runs/ | run records and the layout picture |
+| tools/ | everything that names the team's tools |
