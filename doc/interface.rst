@@ -211,13 +211,13 @@ Tables
 Table contents have no reset value. The calibration, threshold and history tables are
 single-port memories shared between the pipeline and the APB.
 
-=============== ================================ ====================================================
-Table           Pipeline use                     Outcome when both meet
-=============== ================================ ====================================================
-CAL0, CAL1      triangulation reads              the triangulation read goes first; the APB access waits for a free cycle
+=============== ======================================= ====================================================
+Table           Pipeline use                            Outcome when both meet
+=============== ======================================= ====================================================
+CAL0, CAL1      triangulation reads                     the triangulation read goes first; the APB access waits for a free cycle
 THR0, THR1      peak detector reads, one per 16 pixels  the peak detector read goes first; the APB access waits
-HIST0, HIST1    history writes at each line end  the history write goes first; the APB access waits
-=============== ================================ ====================================================
+HIST0, HIST1    history writes at each line end         the history write goes first; the APB access waits
+=============== ======================================= ====================================================
 
 An APB read of a table returns the word as it was after every earlier write. A table
 write takes effect before the response. While ``CTRL.cal_update`` is set, every point

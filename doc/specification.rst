@@ -363,14 +363,14 @@ at the centre of the group.
 Memories
 --------
 
-================ ================================== ============= ==================== ===============
-Instance         Macro                              Size (um)     Written by           Read by
-================ ================================== ============= ==================== ===============
-u_cal0, u_cal1   RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 APB                triangulation, APB
-u_thr0, u_thr1   RM_IHPSG13_1P_256x16_c2_bm_bist    236.80 x 118.78 APB                peak detector, APB
-u_hist0, u_hist1 RM_IHPSG13_1P_512x32_c2_bm_bist    416.64 x 191.34 peak detector      APB
-u_outq           RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 rotation           output port
-================ ================================== ============= ==================== ===============
+================ ================================== =============== ==================== ==================
+Instance         Macro                              Size (um)       Written by           Read by
+================ ================================== =============== ==================== ==================
+u_cal0, u_cal1   RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 APB                  triangulation, APB
+u_thr0, u_thr1   RM_IHPSG13_1P_256x16_c2_bm_bist    236.80 x 118.78 APB                  peak detector, APB
+u_hist0, u_hist1 RM_IHPSG13_1P_512x32_c2_bm_bist    416.64 x 191.34 peak detector        APB
+u_outq           RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34 rotation             output port
+================ ================================== =============== ==================== ==================
 
 A macro's clock-to-output at the slow corner is about 6.5 ns for the 512-word macros and
 5.0 ns for the 256-word ones, so every data output is captured by a flop with no logic in
