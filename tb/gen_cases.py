@@ -54,7 +54,7 @@ READY_RANDOM = 2
 # a pessimistic APB access, in core cycles
 ACCESS_CYCLES = 20
 LINE_BEATS = 2048
-IMAGES = 64
+IMAGES = 128
 
 
 # the reference model with the filter set taken at the start of a line, as the block takes
@@ -754,6 +754,13 @@ def pairing():
     for skew in (1024, 1025, lag, -1024, -1025, lag, lag):
         jobs.append(next_pair(skew=skew))
 
+    # a gap before every second or third beat, so that every filter window holds one. The
+    # clutter fills the candidate lists, which the history records show at the end.
+    for bubbles in ((2, 3), (3, 2)):
+        clutter = tuple(scene.clutter_ridges(run.rng, run.candidates) for _ in (0, 1))
+        stagger = -0.05 + 0.012 * len(run.jobs[0])
+        jobs.append(run.pair(*views(run, rig, catenary(stagger), clutter), skew=lag, bubbles=bubbles))
+
     counters = (cgp.FRAME_ERR0, cgp.FRAME_ERR1, cgp.UNPAIRED0, cgp.UNPAIRED1, cgp.LINES)
     for k in (3, 6, 9, 11, 13, 15, 17):
         run.wait_beat(jobs[k][1], 1200)
@@ -764,8 +771,12 @@ def pairing():
     run.idle()
     for address in counters:
         run.read(address)
+    for camera in (0, 1):
+        run.last_record(camera, 2 * (run.candidates + 1))
 
     def check():
+        require(all(counts[-2:] == [run.candidates] * 2 for counts in run.model.list_counts),
+                f"pairing: lines with gaps gave {run.model.list_counts}")
         unpaired = [run.model.read(cgp.UNPAIRED0), run.model.read(cgp.UNPAIRED1)]
         errors = [run.model.read(cgp.FRAME_ERR0), run.model.read(cgp.FRAME_ERR1)]
         require(min(unpaired) > 0 and min(errors) > 0, f"pairing: unpaired {unpaired} errors {errors}")
@@ -889,6 +900,9 @@ def geometry():
     run.wait_cycles(400)
     run.drain()
     marks.append(("rotation limits", 3))
+
+    nearest_of_several(run, rig, marks)
+    layer_passes(run, marks)
     run.finish()
 
     def check():
@@ -929,8 +943,100 @@ def geometry():
                     heights = sorted(p["h"] for p in line)
                     require(len(line) == 2 and abs(heights[0] - 20000) < 500 and abs(heights[1] - 30000) < 800,
                             f"start-up: {line}")
+            if name.startswith("new tracks "):
+                tracks = int(name.split()[-1])
+                require(len(points[0]) == tracks and all(p["new"] and p["q"] > 0 for p in points[0]),
+                        f"{name}: {points}")
+            if name.startswith("nearest track "):
+                tracks = int(name.split()[-1])
+                for line in points:
+                    require(len(line) == tracks and not any(p["new"] for p in line), f"{name}: {line}")
+            if name.startswith("chain across passes "):
+                rows = int(name.split()[-1])
+                require(len(points[0]) == rows + 1, f"{name}: {points}")
     run.checks = [check]
     return run
+
+
+# Tracks are made in chain order, so candidate i of K (in increasing position) becomes track
+# K - 1 - i. order[k] is the disparity rank of track k, and the tracks in `upper` are placed
+# above the layer boundary, so that every two track numbers meet in different layers once.
+# Then every candidate is sent half-way to the next track up (equal distances go to the lower
+# track number) and close to its own track. A miss limit of 0 keeps the unused tracks.
+def nearest_of_several(run, rig, marks):
+    calibration = tables_of(rig)
+    baseline = round(rig.baseline * 10000)
+    columns = [1300 + 380 * i for i in range(8)]
+    base, spacing = 875, 30
+    rounds = [
+        ([0, 1, 2, 3, 4, 5, 6, 7], ()),
+        ([7, 6, 5, 4, 3, 2, 1, 0], ()),
+        ([4, 0, 5, 1, 6, 3, 7, 2], (1, 3, 5, 7)),
+        ([4, 5, 0, 3, 7, 6, 1, 2], (2, 3, 6, 7)),
+        ([4, 5, 6, 7, 3, 0, 2, 1], (4, 5, 6, 7)),
+        ([5, 2, 7, 0, 4, 1], (1, 3, 5)),
+        ([2, 0, 1, 3], (1, 2)),
+    ]
+
+    def height(pixel0, pixel1):
+        slope0 = cgp.slope_at(calibration[0], 16 * pixel0)
+        slope1 = cgp.slope_at(calibration[1], 16 * pixel1)
+        return cgp.triangulate(slope0, slope1, baseline)[0]
+
+    def settle():
+        run.idle()
+        run.wait_cycles(400)
+        run.drain()
+
+    for number, (order, upper) in enumerate(rounds):
+        run.step(f"nearest of several tracks, round {number}")
+        count = len(order)
+        rank = [order[count - 1 - i] for i in range(count)]
+        offsets = [base + spacing * r for r in rank]
+        heights = [height(columns[i], columns[i] - offsets[i]) for i in range(count)]
+        ranked = sorted(heights, reverse=True)
+        boundary = (ranked[len(upper) - 1] + ranked[len(upper)]) // 2 if upper else 0xFFFF
+        require(sorted(count - 1 - i for i in range(count) if heights[i] > boundary) == list(upper),
+                f"nearest tracks: heights {heights} do not put tracks {upper} above the boundary")
+
+        middle = 16 * (min(offsets) + max(offsets)) // 2
+        run.matcher(middle, -30000, 16 * (max(offsets) - min(offsets)) // 2 + 16, 16)
+        run.write(cgp.TRACK_CFG, boundary)
+        run.write(cgp.CTRL, 4)
+        run.pair(crafted_line([(columns[i], 250) for i in range(count)]),
+                 crafted_line([(columns[i] - offsets[i], 250) for i in range(count)]))
+        settle()
+        marks.append((f"new tracks {count}", 1))
+
+        run.matcher(-30000, -30000, 256, 256)
+        halfway = [offsets[i] + (spacing // 2 if rank[i] < max(rank) else -spacing // 2 + 1)
+                   for i in range(count)]
+        close = [offsets[i] + (0, 1, -1, 2, -2)[i % 5] for i in range(count)]
+        for shifted in (halfway, close):
+            run.pair(crafted_line([(columns[i], 250) for i in range(count)]),
+                     crafted_line([(columns[i] - shifted[i], 250) for i in range(count)]))
+        settle()
+        marks.append((f"nearest track {count}", 2))
+    run.write(cgp.TRACK_CFG, 20000 | 4 << 16)
+
+
+# Pass 0 matches candidate i of camera 0 with candidate i + 1 of camera 1 for i = 1 to m, and
+# pass 1 then matches candidate m + 1 with candidate 1. The pass-1 match is the first of its
+# row, so it must not link to the pass-0 match that row m held at the end of pass 0.
+def layer_passes(run, marks):
+    run.step("chain across passes")
+    run.matcher(16 * 20, 16 * 1500, 64, 64)
+    run.write(cgp.TRACK_CFG, 4 << 16)
+    run.write(cgp.CTRL, 4)
+    for rows in range(1, run.candidates):
+        line0 = [(200 * (i + 1) + 20, 250) for i in range(1, rows + 1)] + [(1700, 250)]
+        line1 = [(200 * k, 250) for k in range(1, rows + 2)]
+        run.pair(crafted_line(line0), crafted_line(line1))
+        marks.append((f"chain across passes {rows}", 1))
+    run.idle()
+    run.wait_cycles(400)
+    run.drain()
+    run.write(cgp.TRACK_CFG, 20000 | 4 << 16)
 
 
 def sets():
@@ -989,13 +1095,52 @@ def sets():
     for n in range(1000, 1400):
         spikes[n] = 1023
     spikes[1200] = 0
+    spiky = len(run.jobs[0])
     for _ in range(2):
         run.pair(spikes, spikes[40:] + [0] * 40)
+    run.idle()
+    run.wait_cycles(400)
+    run.drain()
+
+    # with the largest amplitude weight a step of 16 in |a0 - a1| >> 4 costs 255, and the bonus
+    # leaves every pair a score of 100
+    run.step("amplitude weight at its limit")
+    coefficients = (400, 100, -150, -150)
+    run.filters(coefficients)
+    count = run.candidates
+    columns = [1100 + 300 * i for i in range(count)]
+
+    def line(contrast, shift=0):
+        return crafted_line([(column - shift, contrast) for column in columns])
+
+    def amplitude(contrast):
+        found = cgp.front_end(line(contrast), coefficients, [1200] * cgp.THR_ENTRIES, count)
+        require(len({a for _, a in found}) == 1, "sets: unequal amplitudes in one line")
+        return found[0][1]
+
+    def penalty(first, second):
+        return (min(abs(amplitude(first) - amplitude(second)) >> 4, 4095) * 255) >> 4
+
+    weak = 200
+    strong = next(c for c in range(300, 400)
+                  if not (abs(amplitude(c) - amplitude(weak)) >> 4) & 16 and penalty(c, weak) + 100 < 4096)
+    contrasts = [(weak, weak), (strong, weak), (weak, strong)]
+    for contrast0, contrast1 in contrasts:
+        run.matcher(16 * 1000, -30000, 64, 16, bonus=penalty(contrast0, contrast1) + 100,
+                    weight_amplitude=255, weight_disparity=16, occlusion=200)
+        run.write(cgp.CTRL, 4)
+        run.pair(line(contrast0), line(contrast1, 1000))
+        run.idle()
+        run.wait_cycles(400)
+        run.drain()
     run.finish()
 
     def check():
         counts = run.model.list_counts
-        require(counts[0][-1] == run.candidates, f"sets: spiky line gave {counts[0][-1]} candidates")
+        require(counts[0][spiky] == run.candidates, f"sets: spiky line gave {counts[0][spiky]} candidates")
+        for pair in run.model.pairs[-len(contrasts):]:
+            points = [fields(w) for w in pair["words"]]
+            require(len(points) == count and all(p["q"] == 1 for p in points), f"sets: amplitude weight {points}")
     run.checks = [check]
     return run
 
@@ -1144,15 +1289,16 @@ def registers():
     roll = math.radians(2.0)
     jobs = [run.pair(*views(run, rig, wires, (edge, edge), roll)) for _ in range(5)]
     jobs.append(run.pair(*views(run, rig, wires, (edge, edge), roll), modes=(MODE_NORMAL, MODE_NO_LAST)))
-    jobs += [run.pair(*views(run, rig, wires, (edge, edge), roll)) for _ in range(4)]
+    jobs += [run.pair(*views(run, rig, wires, (edge, edge), roll)) for _ in range(7)]
 
     run.step("tracks and history")
     run.wait_beat(jobs[1][0], 600)
     for address in tracks + [cgp.HIST_PTR0, cgp.HIST_PTR1, cgp.LINES]:
         run.read(address)
     run.guard()
+    # the tracks are cleared with cal_update set, so the line pair must not make new ones
     run.wait_beat(jobs[2][0], 600)
-    run.write(cgp.CTRL, 3)
+    run.write(cgp.CTRL, 7)
     run.read(cgp.CTRL)
     run.guard()
     run.wait_beat(jobs[3][0], 600)
@@ -1199,7 +1345,32 @@ def registers():
                 run.read(cgp.ROLL)
                 run.read(cgp.SINCOS)
         run.guard(margin=300)
+
+    # threshold writes while the detectors read the profile write the value that is already
+    # there, so the points do not depend on the cycle in which they land. Uneven spacing moves
+    # them across the detector's reads, which come every eighth cycle.
+    def spread_writes(base, first, values):
+        for k, value in enumerate(values):
+            run.write(base + 4 * (first + k), value)
+            run.wait_cycles(k % 5)
+
+    run.step("table accesses during lines")
+    run.wait_beat(jobs[10][0], 100)
+    spread_writes(cgp.THR_BASE[1], 40, profile[40:88])
+    run.guard()
+    run.wait_beat(jobs[10][1], 2036)
+    run.table_write(cgp.HIST_BASE[1] + 4 * 300, [0x5A5A0000 | k << 4 | k for k in range(12)])
+    run.table_read(cgp.HIST_BASE[1] + 4 * 300, 12)
+    run.wait_beat(jobs[12][0], 100)
+    spread_writes(cgp.THR_BASE[0], 40, profile[40:88])
+    run.guard()
+    run.wait_beat(jobs[12][1], 2000)
+    spread_writes(cgp.THR_BASE[1], 88, profile[88:120])
+    run.table_write(cgp.HIST_BASE[1] + 4 * 320, [0xA5A50000 | k << 4 | k for k in range(12)])
+    run.table_read(cgp.HIST_BASE[1] + 4 * 320, 12)
     run.finish()
+    run.table_read(cgp.THR_BASE[0] + 4 * 40, 48)
+    run.table_read(cgp.THR_BASE[1] + 4 * 40, 80)
     run.idle()
     for address in status + tracks:
         run.read(address)

@@ -3,7 +3,7 @@
 module pantin_cgp_tb;
 
   localparam int PROGRAM_WORDS = 1 << 18;
-  localparam int PIXEL_WORDS = 2048 * 64;
+  localparam int PIXEL_WORDS = 2048 * 128;
   localparam int JOBS = 1024;
   localparam int EXPECTED_WORDS = 8192;
   localparam int PAIRS = 2048;
