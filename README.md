@@ -29,14 +29,14 @@ Figures are from commit `61ffdc8` and later, CANDIDATES = 8.
 | Hold at the fast corner | met | placed +0.022 ns, ideal clocks | runs/04_first_placement.rst |
 | Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 cycles per line pair | bench run `workload` |
 | Latency, last pixel to first point | 112 cycles | 72 cycles | bench run `latency` |
-| Cells | about 31,000 | 70,873 logic cells (229%) | `make cells` |
+| Cells | about 31,000 | 70,700 logic cells (228%) | `make cells` |
 | Utilization at the floorplan, base netlist | 50% | 50.1% | build/flow/outline.txt |
 | Outline, about 1.3 to 1 | | die 2174.88 x 1678.32 um, 3.650 mm2 (1.296 to 1) | `make floorplan` |
 | Keep-out 140 x 140 um, north-east | no cells, no routing | placement and routing blockages | `make check-floorplan` |
 | Scan, eight chains balanced within 10% | 10% | 1,546 to 1,547 flops (0.1%) | `make scan-shift` |
 | Static IR drop per rail | 3% | not measured yet | |
 | Coverage, lines and branches | 90% | passes | `make function` |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `make function` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function` |
 
 The cell count is 2.3 times the planned 31,000 at the smallest accepted CANDIDATES. The
 count at N = 8, 10 and 12 was 70,872, 79,613 and 88,460. The matcher's score units and
