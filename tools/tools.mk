@@ -6,9 +6,11 @@ SYNTHESIZE       = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_U
                    SYNTH_SDC=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl
 SYNTH_SUMMARY    = grep -E "FLOW-040|PROOF-001"
 
-# place and route runs the open flow's scripts
+# place and route runs the open flow's scripts. The tree builder spends skew on timing unless a bound
+# is given, so its skew is held to 150 ps, below the 250 ps target.
 PNR_EXE         ?= /usr/local/bin/laypnr
-FLOW_TOOL_VARS   = OPENROAD_EXE=$(PNR_EXE)
+PNR_CTS_ARGS    ?= -max_skew 0.15
+FLOW_TOOL_VARS   = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
 # equivalence of a flow netlist with the RTL, scan held off
 EQUIV_LIBS       = $(SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
