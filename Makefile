@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 PYTHON     ?= python3
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC  ?= constraints/func.sdc
 BUILD      := build/flow
@@ -21,10 +21,13 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
               WORK_HOME=$(WORK) OUTLINE=$(abspath $(OUTLINE)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
 LAYOUT_TOOL = $(PNR_EXE) -exit -no_init
 
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.cfg flow/outline.py constraints/func.sdc tools/tools.mk
+CTS_FILES   := flow/cts.mk flow/post_cts.tcl
+ROUTE_FILES := flow/route.mk flow/pre_global_route.tcl
+FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcard flow/*.tcl)) flow/pin_order.cfg \
+               flow/outline.py constraints/func.sdc tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan global-place place early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+.PHONY: all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
@@ -40,6 +43,12 @@ $(STAMPS)/synth.sum: FORCE
 
 $(STAMPS)/floorplan.sum: $(NETLIST) $(OUTLINE) FORCE
 	$(call stamp,$(NETLIST) $(OUTLINE) $(FLOW_FILES))
+
+$(STAMPS)/cts.sum: $(BUILD)/placed.def FORCE
+	$(call stamp,$(BUILD)/placed.def $(CTS_FILES))
+
+$(STAMPS)/route.sum: $(BUILD)/cts.def FORCE
+	$(call stamp,$(BUILD)/cts.def $(ROUTE_FILES))
 
 # synthesis
 synth: $(NETLIST)
@@ -86,8 +95,30 @@ $(BUILD)/placed.def: $(BUILD)/global_place.def
 	ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC=$(RESULTS)/3_place.sdc REPORT=$(BUILD)/placed.rpt \
 	    LOGS="$(LOGS)/3_4_place_resized.log $(LOGS)/3_6_place_repair_timing.log" LEGAL=1 $(LAYOUT_TOOL) flow/checks.tcl
 
+# clock tree, then timing repair against the port budgets of the built tree
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.def: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ VERILOG=$(BUILD)/cts.v $(LAYOUT_TOOL) flow/export.tcl
+
+# global route with repair, detailed route with antenna repair, fill cells
+route: $(BUILD)/routed.def
+$(BUILD)/routed.def: $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TOOL) flow/export.tcl
+
+# final database, netlist, parasitics and the merged GDS that sign-off reads
+FINAL_DEF     := $(RESULTS)/6_final.def
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_GDS     := $(RESULTS)/6_final.gds
+finish: $(FINAL_GDS)
+$(FINAL_GDS): $(BUILD)/routed.def
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
 $(BUILD)/global_place.v: $(BUILD)/global_place.def ;
 $(BUILD)/placed.v: $(BUILD)/placed.def ;
+$(BUILD)/cts.v: $(BUILD)/cts.def ;
 
 # checks on the placed design
 PLACED_DEF ?= $(BUILD)/placed.def
@@ -99,6 +130,12 @@ check-floorplan: $(PLACED_DEF)
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+layout-picture: runs/layout.png
+runs/layout.png: $(FINAL_GDS)
+	DEF=$(FINAL_DEF) IMAGE=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_picture.tcl \
+	    > $(BUILD)/layout_picture.log 2>&1
+	convert $(BUILD)/layout.png -resize 800x -colors 64 PNG8:$@
 
 check-floorplan-test:
 	$(PYTHON) tests/check_floorplan_test.py
@@ -118,6 +155,19 @@ ci-flow:
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/global_place.def
 	$(MAKE) equivalence FLOW_NETLIST=$(BUILD)/global_place.v
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place.def
+
+# every result from the netlist to GDS, then the sign-off run and the own checks. Each runs even if
+# an earlier one failed, and the target fails if any did. The floorplan check reads the routed DEF,
+# because the final DEF is written without the keep-out's routing blockages.
+SIGNOFF_OUT ?= build/so_full
+signoff: $(FINAL_GDS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) -f tools/checks.mk xprop || status=1; \
+	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/routed.def || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -43,15 +43,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
-# clock tree, held to the Liberty fanout limit of 8
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+# hold margin for the SRAM inputs, at placement and after the tree
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing on Metal2 to Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# fill, without decap cells, which break M1.b
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# later stages, in files of their own so that a change there reruns only those stages
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk

@@ -114,7 +114,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[$scan_in getNet] eq "NULL"} {
         $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
-    set previous [$scan_in getNet]
+
+    # the port buffers were placed before the chains existed, so each scan input gets its own here
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $previous
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 20 * $dbu}]
+    $buffer setPlacementStatus PLACED
     set order [snake [lindex $strips $chain]]
     if {$chain == $chains - 1 && [llength $apb_flops]} {
         set order [concat $order [snake [chain_units $apb_flops]]]

@@ -105,7 +105,8 @@ def read_def(path):
     nets, wired = {}, defaultdict(set)
     for item in statements(text, "NETS"):
         name = re.match(r"-\s+(\S+)", item).group(1)
-        nets[name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", item)
+        connections = re.split(r"\+ (?:USE|ROUTED|FIXED|COVER|NOSHIELD|SOURCE|WEIGHT|PROPERTY)\b", item)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", connections)
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", item):
             wired[layer].add(name)
     design["nets"] = nets

@@ -1,0 +1,18 @@
+name,figure,value
+pantin_cgp,bench_latency_cycles,72
+pantin_cgp,bench_line_cycles,2048
+pantin_cgp,bench_traffic_from_ns,514691
+pantin_cgp,bench_traffic_to_ns,788855
+pantin_cgp,cell_area_um2,1.48555e+06
+pantin_cgp,core_area_um2,3.56426e+06
+pantin_cgp,die_area_um2,3.64692e+06
+pantin_cgp,excepted_endpoints,284
+pantin_cgp,exceptions,12
+pantin_cgp,hold_slack_ns,0.076097
+pantin_cgp,max_delays_ns,8.333
+pantin_cgp,period_ns,8.333
+pantin_cgp,power_mw,23.4402
+pantin_cgp,setup_slack_ns,0.63643
+pantin_cgp,synth_cells,74174
+pantin_cgp,timed_endpoints,62122
+pantin_cgp,wire_length_um,4.34509e+06

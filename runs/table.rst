@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per layout run, newest last. Setup figures are at the slow corner and hold figures at the fast
+corner. Where a sign-off run judged the layout its figures are given, otherwise the flow's own after its
+last repair (placement or global-route wires). Overflow is the global router's count of tracks over the
+derated capacity, and router DRC the detailed router's count of violations at its end. Area is the
+flow's design area with the seven SRAMs (675,748 um2). Every run used ``NUM_CORES=8`` except the first.
+
+===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
+Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overflow   DRC     Area (um2)      Record
+===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
+1    61ffdc8                 placement        +0.361    0        +0.022    not run    —       2,107,785       ``04_first_placement.rst``
+2    f8b9b2a, tree 100 um    clock tree       +0.528    0        met       not run    —       2,143,360       ``06_clock_tree_depth.rst``
+3    f8b9b2a, no distance    global route     +0.623    0        met       69,418     —       2,145,819       ``07_core_grid_via_walls.rst``
+4    f8b9b2a, no M5 straps   GDS              +0.595    0        +0.025    2          0       2,145,835       ``08_scan_input_buffers.rst``
+5    f8b9b2a, scan buffers   GDS              +0.681    0        met       2          0       2,146,724       stopped sign-off, see below
+6    c7f5280, skew bound     GDS              +0.636    0        +0.076    1          0       2,151,550       ``09_first_signoff.rst``
+===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
+
+Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
+the flow changes of records 06 to 08 in the working tree, and with the RTL's two array-read fixes, which
+were committed later as 9b5f2b9. "met" means the flow's hold repair ended with every endpoint at its
+0.1 ns margin. Run 3 stopped at global route, and its WNS is the flow's before that stage. Run 4's
+figures are from the sign-off timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``).
+A whole sign-off run on run 5 was stopped after 13 minutes, because its inputs were rebuilt under it when
+the skew bound was added. Run 6 is the same layout as the trial ``skew150`` of record 06, rebuilt from
+the committed RTL.
