@@ -9,39 +9,47 @@ and sends height and stagger as 64-bit points on an AXI4-Stream port. Tables and
 load over APB3 on their own clock. The block is one flat hard block in IHP SG13G2 with seven
 single-port SRAMs.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design (floorplan, power grid, seven SRAMs, keep-out at the
-north-east corner, pins on the west, east and south edges) from the run recorded in
-runs/04_first_placement.rst.
+The picture is the routed block (seven SRAMs, keep-out at the north-east corner, pins on
+the west, east and south edges) from run 6 of runs/table.rst.
 
-**The block is not signed off.** The RTL, testbench, constraints and the flow through
-placement are in place; the clock tree, routing, GDS and the whole sign-off run are open
-(signoff/pending and the runs/ records say what stands).
+**The base revision is signed off.** The whole `signoff run signoff/pantin_cgp.toml` on the
+routed layout of run 6 (the flow of commit `b77c833` on the RTL of `c7f5280`, which is the
+same RTL) ended `SIGNOFF PASS pantin_cgp: 29 passed` with frozen, rebuilt, levels, faults
+and record not applicable (runs/09_first_signoff.rst). The project's own checks (scan
+shift through all eight chains, the four-state reset check, the floorplan check and the
+clock tree report) pass as stated in checks/README.rst and runs/. The wear revision is not
+built yet.
 
 ## Targets
 
-Figures are from commit `61ffdc8` and later, CANDIDATES = 8.
+Figures are from the sign-off run of run 6 (runs/signoff.csv) unless another source is named.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | placed WNS +0.361 ns, TNS 0 (before the clock tree) | runs/04_first_placement.rst |
-| Hold at the fast corner | met | placed +0.022 ns, ideal clocks | runs/04_first_placement.rst |
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.636 ns (func, slow) | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns (func, fast) | sign-off `slack` |
+| APB clock 50 MHz, scan shift 25 MHz | met | both modes pass at every corner | sign-off `slack` |
 | Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 cycles per line pair | bench run `workload` |
 | Latency, last pixel to first point | 112 cycles | 72 cycles | bench run `latency` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) from TopMetal2 crossings at 100 um | sign-off `ir`, doc/integration.rst |
+| Power at the workload | | 23.4 mW (typical corner) | sign-off `power` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps (slow) | sign-off `clocks` |
+| DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Cells | about 31,000 | 70,700 logic cells (228%) | `make cells` |
 | Utilization at the floorplan, base netlist | 50% | 50.1% | build/flow/outline.txt |
-| Outline, about 1.3 to 1 | | die 2174.88 x 1678.32 um, 3.650 mm2 (1.296 to 1) | `make floorplan` |
+| Outline, about 1.3 to 1 | | die 2172.96 x 1678.32 um, 3.647 mm2 | sign-off `placement` |
 | Keep-out 140 x 140 um, north-east | no cells, no routing | placement and routing blockages | `make check-floorplan` |
 | Scan, eight chains balanced within 10% | 10% | 1,546 to 1,547 flops (0.1%) | `make scan-shift` |
-| Static IR drop per rail | 3% | not measured yet | |
-| Coverage, lines and branches | 90% | passes | `make function` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
 
 The cell count is 2.3 times the planned 31,000 at the smallest accepted CANDIDATES. The
 count at N = 8, 10 and 12 was 70,872, 79,613 and 88,460. The matcher's score units and
 match tables, the two-lane ridge filters and the pair selector's list storage carry most
-of it (doc/specification.rst, section Size).
+of it (doc/specification.rst, section Size). The outline follows from that count by the
+utilization rule.
 
 ## Building and testing
 
@@ -60,6 +68,7 @@ the four-state reset check and the scan shift simulation.
 | `make early` | sign-off's constraint checks on the placed DEF |
 | `make bench` | the eight testbench runs in Verilator |
 | `make function` | sign-off's function group |
+| `make signoff` | every result from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make scan-shift`, `make xprop`, `make clock-tree` | the project's own checks (checks/README.rst) |
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis,
