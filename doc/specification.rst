@@ -360,6 +360,12 @@ and hist0, camera 1's between thr1 and hist1, the point stream on the east edge 
 the keep-out, and the APB, IMU, test, clock and reset pins on the south edge with ``clk``
 at the centre of the group.
 
+The grid is the Metal1 rails, TopMetal1 straps at a 75.6 um pitch that are also the
+block's supply pins, and Metal5 straps over each SRAM's VDD!, VDDARRAY! and VSS! pins.
+The rails join the TopMetal1 straps by via stacks at every crossing. Core Metal5 straps
+along the rails were tried and left out, because their full-length via stacks blocked
+vertical routing (runs/07_core_grid_via_walls.rst).
+
 Memories
 --------
 
@@ -409,3 +415,12 @@ rotation pipeline, the roll filter, the candidate lists, the track table and the
 configuration registers.
 
 The block is implemented flat as one level, so timing across a hierarchy does not arise.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b5f2b9``, the last commit that changed rtl/. The outline
+that the utilization rule gives for its netlist is fixed in ``flow/outline.mk``: a die of
+2172.96 x 1678.32 um (3,646,922 um2) with a core of 2152.80 x 1655.64 um. Every later
+revision is laid out in that outline. After the freeze an RTL change needs a reason from
+a report, a review or a failing test.

@@ -22,6 +22,9 @@ shift through all eight chains, the four-state reset check, the floorplan check 
 clock tree report) pass as stated in checks/README.rst and runs/. The wear revision is not
 built yet.
 
+The RTL is frozen at commit `9b5f2b9`, and the outline at 2172.96 x 1678.32 um
+(3,646,922 um2) in flow/outline.mk (doc/specification.rst, section RTL freeze).
+
 ## Targets
 
 Figures are from the sign-off run of run 6 (runs/signoff.csv) unless another source is named.
