@@ -22,6 +22,11 @@ shift through all eight chains, the four-state reset check, the floorplan check 
 clock tree report) pass as stated in checks/README.rst and runs/. The wear revision is not
 built yet.
 
+Still open: the hand-off views (LEF, Liberty per corner, SPEF, SDC export), the check
+that a later revision keeps this outline and pin order, `make signoff` run as one command
+from a clean checkout (its stages were run one by one for run 6), and the size, which is
+2.3 times the planned 31,000 cells (section Targets).
+
 The RTL is frozen at commit `9b5f2b9`, and the outline at 2172.96 x 1678.32 um
 (3,646,922 um2) in flow/outline.mk (doc/specification.rst, section RTL freeze).
 
