@@ -87,3 +87,8 @@ max = 2048
 [[goal]]
 figure = "bench_latency_cycles"
 max = 112
+
+# outline fixed at RTL freeze: 2172.96 x 1678.32 um, 50% utilization of the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3646923
