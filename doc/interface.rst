@@ -88,13 +88,14 @@ Bits        Name  Content
 34:32       trk   track number (0 when bit 35 is set)
 35          new   no track was within reach: the match was scored against the layer's start disparity
 47:36       line  camera 0's line number of the pair
-57:48       wear  reserved for the wear revision, 0
-58          worn  reserved for the wear revision, 0
+57:48       wear  base: 0. Wear revision: width of the wire at half amplitude, averaged over the two views, unsigned, 0.1 mm units, saturating at 1,023; 0 when q is 0 or neither view has a width
+58          worn  base: 0. Wear revision: 1 when wear is above WEAR_LIMIT
 62:59       q     match quality, 1 to 15; 0 for a marker word, a pair with invalid geometry, or a pair computed while ``CTRL.cal_update`` was set
 63          last  last word of the line pair
 =========== ===== ===========================================================================
 
-A marker word has h, y, trk and q equal to 0, ``new`` set, its line number and ``last`` set.
+A marker word has h, y, trk, q, wear and worn equal to 0, ``new`` set, its line number and
+``last`` set. The wear fields are defined in doc/specification.rst, section Wear revision.
 
 Words of one line pair leave in this order: the contact-layer pairs from right to left
 (decreasing camera 0 position), then the messenger-layer pairs from right to left. Line
@@ -158,7 +159,7 @@ Address     Name          Access Fields
 =========== ============= ====== ========================================================================
 0x0000      ID            RO     0x4347_5001
 0x0004      CTRL          RW     [0] hist_freeze, [1] cal_update, [2] track_clear (write 1, reads 0)
-0x0008      COMMIT        RW1S   [0] filter set pending, [1] matcher set pending
+0x0008      COMMIT        RW1S   [0] filter set pending, [1] matcher set pending, [2] wear set pending (wear revision; reads 0 in the base)
 0x0010      COEF01        RW     [11:0] c0, [27:16] c1 (signed)
 0x0014      COEF23        RW     [11:0] c2, [27:16] c3 (signed)
 0x0018      MATCH_W       RW     [11:0] bonus, [23:16] amplitude weight, [31:24] disparity weight
@@ -169,6 +170,7 @@ Address     Name          Access Fields
 0x002C      TRACK_CFG     RW     [15:0] layer boundary height (0.1 mm), [19:16] miss limit
 0x0030      KF_GAIN0      RW     [15:0] K0 roll gain, [31:16] K1 rate gain (unsigned, 2^-16 units)
 0x0034      KF_GAIN1      RW     [15:0] K2 bias gain, [31:16] gyro scale G
+0x0038      WEAR_LIMIT    RW     wear revision only: [9:0] wear limit (0.1 mm), reset 0x3FF; unmapped in the base
 0x0040      FRAME_ERR0    RO     [15:0] camera 0 malformed lines, saturating
 0x0044      FRAME_ERR1    RO     [15:0] camera 1 malformed lines, saturating
 0x0048      UNPAIRED0     RO     [15:0] camera 0 lists dropped without a partner, saturating
@@ -197,11 +199,13 @@ Shadowed sets
 ~~~~~~~~~~~~~
 
 COEF01 and COEF23 form the filter set, and MATCH_W, MATCH_OCC, LAYER0 and LAYER1 the
-matcher set. Writes go to shadow registers, which read back. Writing 1 to a COMMIT bit
+matcher set. In the wear revision WEAR_LIMIT forms the wear set. Writes go to shadow registers, which read back. Writing 1 to a COMMIT bit
 marks the set pending. Each camera's ridge filter copies a pending filter set at the first
 beat of its next well-started line (a beat with ``tuser``), and COMMIT[0] reads 1 until
 both cameras have copied it. The matcher copies a pending matcher set when it admits its
-next line pair, and COMMIT[1] then clears. A set that is not pending is never copied, so
+next line pair, and COMMIT[1] then clears. The rotation stage copies a pending wear set in
+the cycle after it passes a word with the last-of-line bit, and COMMIT[2] then clears, so a
+limit written mid-line takes effect at the next line. A set that is not pending is never copied, so
 a line is never processed with a mixed set. The host must not write a set while its
 COMMIT bit reads 1. The copies in use are cleared by the core reset, like the shadows.
 

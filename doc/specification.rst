@@ -351,8 +351,8 @@ Floorplan
 Utilization is the standard-cell area of the base netlist with scan flops, over the core
 area less the seven SRAMs with their 20 um halos (clipped at the core edge) and the
 keep-out. ``flow/outline.py`` sizes the core at an aspect of 1.3 so that this is 50%.
-For the netlist at N = 8 (1,379,693 um2 of cells with scan flops) it gives a core of
-2154.72 x 1655.64 um and a die of 2174.88 x 1678.32 um (3.650 mm2). The SRAMs are placed
+For the netlist at N = 8 (1,379,693 um2 of cells with scan flops) it gives the outline
+that section RTL freeze states, from ``flow/outline.mk``. The SRAMs are placed
 as in the plan's table: hist0 north-west, cal0 on the north edge short of the keep-out,
 thr0 and thr1 back to back on the west edge, cal1 below cal0 with its pins facing it,
 hist1 south-west and outq south-east. Camera 0's pins are on the west edge between thr0
@@ -424,3 +424,103 @@ that the utilization rule gives for its netlist is fixed in ``flow/outline.mk``:
 2172.96 x 1678.32 um (3,646,922 um2) with a core of 2152.80 x 1655.64 um. Every later
 revision is laid out in that outline. After the freeze an RTL change needs a reason from
 a report, a review or a failing test.
+
+Wear revision
+-------------
+
+The wear revision is the final RTL drop. It adds the measurement of contact-wire wear and
+changes nothing else: every port, SRAM, register and field of the base keeps its address,
+reset value and meaning, and a point word differs from the base's only in bits 57:48 and
+58, which the base leaves 0. It is built as a patch on the frozen base (``eco/``) and laid
+out from the base's routed database in the same outline.
+
+Measure. The pantograph wears a flat face into the underside of the contact wire. That
+face reflects the illumination straight back to the upward-looking cameras, so the wire's
+bright ridge widens as the wire wears. The block measures the width of each candidate's
+ridge at half its amplitude, scales it to millimetres at the triangulated height, and
+averages the two views. A measure above the programmed limit means wear.
+
+Width at half amplitude
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For the width, the responses are read as S[k] = R[k] for 3 <= k <= 4092 and S[k] = 0 for
+every other k (pixels with no response, and places beyond the line). For a peak at pixel
+n with amplitude b::
+
+    if b <= 0:  w = 0                          (no width)
+    H  = b >>> 1
+    jl = the smallest j in 1..8 with S[n-j] <= H
+    jr = the smallest j in 1..8 with S[n+j] <= H
+    if jl or jr does not exist:  w = 0         (the ridge is wider than the window)
+    left edge:   o = S[n-jl], i = S[n-jl+1], L = 16*(n-jl) + floor(16*(H-o) / (i-o))
+    right edge:  o = S[n+jr], i = S[n+jr-1], R = 16*(n+jr) - floor(16*(H-o) / (i-o))
+    w  = R - L                                 (unsigned 9-bit, 1/16 pixel, 2 <= w <= 256)
+
+In each edge i > H >= o, so the fraction lies in 0 to 15 and the edge lies between the
+last sample above half amplitude and the first at or below it. The search runs over the
+raw samples: a neighbouring ridge that stays above H carries the search through it, and
+two candidates whose half-amplitude regions touch each find their own edges. A flat top
+(b = R[n+1]) needs no rule of its own, because the peak test picks its left pixel and the
+search starts there; a clipped top that stays above half amplitude for eight pixels past the peak gives w = 0. Because
+b > 0 gives H >= 0 and the samples beyond the line are 0, a peak near either end of the
+line finds its outer edge at the line's end at the latest.
+
+The width is a third field of each candidate, next to its position and amplitude. It
+moves with the candidate through the candidate list, the pair selector and the matcher,
+and does not take part in the list's order, the pairing or the score. The history ring
+is unchanged.
+
+Wear of a point
+~~~~~~~~~~~~~~~
+
+For the pair's camera c, with centre position x_c, width w_c and calibration table T_c::
+
+    k   = x_c >> 5,  k1 = min(k + 1, 2047)
+    d_c = |T_c[k1] - T_c[k]|                   (the table's slope step at the centre)
+    u_c = w_c * d_c
+
+A width of w_c/16 pixels spans the slope d_c * w_c / (32 * 4096), which is
+h * u_c / 2^17 at the height h of the pair (before rotation), in h's unit of 0.1 mm. The
+wear field of the point word is::
+
+    if the point's quality is 0:      wear = 0   (marker word, invalid geometry, cal_update)
+    elif w_0 != 0 and w_1 != 0:       wear = min((h * (u_0 + u_1)) >> 18, 1023)
+    elif exactly one w_c != 0:        wear = min((h * u_c) >> 17, 1023)
+    else:                             wear = 0
+    worn = 1 if wear > WEAR_LIMIT else 0
+
+The unit is 0.1 mm, like height and stagger, and the field saturates at 1023 (102.3 mm).
+A new contact wire's full width (about 12 to 13 mm) is about a tenth of the range. A point
+with a width in one view only carries that view's width, and a point with none carries 0.
+A tracked point, a point that starts a new track (bit 35) and a point of either layer
+carry their wear alike; the line-end marker word carries 0 in both fields. A pair that the
+block does not make produces no point, so an unpaired candidate's width is never sent.
+With the reset value 1023 of WEAR_LIMIT, ``worn`` is never set.
+
+Limit
+~~~~~
+
+WEAR_LIMIT forms the wear set, shadowed like the filter and matcher sets, with COMMIT[2]
+(doc/interface.rst). The rotation stage copies a pending wear set in the cycle after it
+passes a word with the last-of-line bit, and COMMIT[2] then clears, so every word of a
+line is compared with one limit, and a limit written mid-line takes effect at the next
+line. The core reset returns the shadow and the copy to 1023 and clears COMMIT[2]; a
+write cut short by the reset ends with ``pslverr`` and is not made.
+
+Budgets
+~~~~~~~
+
+The wear revision adds no port and no SRAM. Its line rate stays one line pair in 2,048
+cycles and its latency at most 112 cycles, both measured by the testbench's ``workload``
+and ``latency`` runs. Its standard-cell area with scan flops, counted at the floorplan as
+for the base, keeps utilization in the frozen outline at or below 55%, which allows about
+9.7% more cell area than the base.
+
+The arithmetic is shared where the schedule allows. Each camera has one width unit on its
+response stream (a 19-sample window, the half-amplitude compares and two 4-bit edge
+divisions), not one per candidate, because at most one peak arrives in a cycle. Each
+point needs two 9 x 17-bit products and one 16 x 26-bit product, made once per point in
+the triangulation pipeline, which handles one point a cycle at most; the product with h
+runs beside the stagger product, so triangulation gains no cycle. The window holds
+responses up to eight pixels past the peak, which delays the candidate list by four
+cycles at the end of a line.
