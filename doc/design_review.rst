@@ -73,7 +73,7 @@ First review
      - medium
      - Clock insertion to the far capture rows of cal0 is 2.0 to 2.3 ns against a 1.5 ns target
      - ``clk`` enters at the centre of the south pins; the target is 2.2 ns with 250 ps of skew
-     - clock tree stage (not yet run)
+     - sign-off ``clocks`` on run 6: insertion 1.713 ns and skew 0.196 ns at the slow corner (runs/09_first_signoff.rst)
    * - R12
      - medium
      - The locked ceiling of 62,000 cells passes a netlist three times the planned size
@@ -117,3 +117,70 @@ Second review
      - Four coefficients need two APB writes; a start of line between them gives a mixed set
      - A COMMIT bit per set; a set is copied only when pending, and COMMIT reads 1 until every user has taken it
      - bench ``sets``
+
+Wear revision
+-------------
+
+The wear plan (doc/specification.rst, section Wear revision) was reviewed before its RTL
+was written, by a reviewer who had only the requirements and the plan, with the cases
+listed in the first column. The plan was then fixed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - W1
+     - high
+     - The width is taken on the ridge response, so with a zero-sum coefficient set a bright face 6 to 16 pixels wide gives two peaks of about 2.2 pixels each, and no set makes the width follow a face wider than about 8 pixels
+     - Not changed: the requirements take the width at the candidate's half amplitude, and the candidate is a peak of the response. The specification states the range in which the measure follows the face (faces narrower than the filter's reach, wires of 3 to 5 pixels at the rig's scale)
+     - model test of widths of known wires, bench ``wear``
+   * - W2
+     - high
+     - One table step at the rig's scale is about 5 units of 2^-12 and each entry is rounded, so a one-step slope change reads the width up to 25% high or 13% low, and a step of 0 with the other view valid halves the average
+     - The slope change is taken over three steps of the row that triangulation reads last (about 7% at worst), and a view counts only when its product u_c is not 0
+     - model tests of the wear formula, bench ``wear``
+   * - W3
+     - high
+     - A ridge wider than the window, or clipped for eight pixels, gives no width in both views, so the most worn wire reads wear 0
+     - "Wide" is a result of its own (width code 255) and gives wear 1023
+     - model test, bench ``wear``
+   * - W4
+     - high
+     - Two ridges of 1,000 and 700 five pixels apart: the weaker one's search runs through the stronger and reads 9.1 pixels against 3.6 alone
+     - A side that rises again before reaching half amplitude ends with no width in that view, and the point uses the other view
+     - model test, bench ``wear``
+   * - W5
+     - high
+     - A peak clipped at 32,767 lowers H, so a clipped ridge reads 23 to 41% wide
+     - A clipped top gives no width
+     - model test
+   * - W6
+     - medium
+     - A ridge at pixel 5 cut off by the line start finds a false edge at a pixel with no response and reads 9% narrow
+     - A side that reaches a pixel with no response before an edge gives no width
+     - model test, bench ``wear`` (candidates at both ends of the line)
+   * - W7
+     - high
+     - The added flops (windows, widths in 64 stored candidates, pipelines, wear path) come to about 2,050, and with the arithmetic about 181,000 um2 against a budget of about 134,000 um2
+     - Widths are stored in 8 bits, the budget is stated in flops and area, and the wear netlist's trial synthesis is compared with it before layout
+     - ``make wear-cells`` (utilization check of the wear revision)
+   * - W8
+     - medium
+     - A copy after the last word of a line applies a limit committed while idle only from the second line pair; a COMMIT[2] write in the cycle of the copy has no defined outcome
+     - The copy is taken when the first word of a line pair enters the rotation stage; a write in that cycle is seen at the next line pair (doc/interface.rst, Requests that meet)
+     - bench ``wear_limit``
+   * - W9
+     - low
+     - The interface said the copies in use are cleared by the core reset, while WEAR_LIMIT resets to 1023
+     - Shadows and copies return to their reset values
+     - bench ``wear_limit``
+   * - W10
+     - low
+     - Both edge fractions round outward, so widths read half a unit wide on average
+     - Not changed: the bias is stated as part of the measure
+     - model test of the width formula

@@ -203,11 +203,11 @@ matcher set. In the wear revision WEAR_LIMIT forms the wear set. Writes go to sh
 marks the set pending. Each camera's ridge filter copies a pending filter set at the first
 beat of its next well-started line (a beat with ``tuser``), and COMMIT[0] reads 1 until
 both cameras have copied it. The matcher copies a pending matcher set when it admits its
-next line pair, and COMMIT[1] then clears. The rotation stage copies a pending wear set in
-the cycle after it passes a word with the last-of-line bit, and COMMIT[2] then clears, so a
-limit written mid-line takes effect at the next line. A set that is not pending is never copied, so
+next line pair, and COMMIT[1] then clears. The rotation stage copies a pending wear set when
+the first word of a line pair enters it, and COMMIT[2] then clears, so every word of a line
+pair is compared with one limit. A set that is not pending is never copied, so
 a line is never processed with a mixed set. The host must not write a set while its
-COMMIT bit reads 1. The copies in use are cleared by the core reset, like the shadows.
+COMMIT bit reads 1. The core reset returns the shadows and the copies in use to their reset values.
 
 Tables
 ~~~~~~
@@ -254,6 +254,7 @@ two candidate lists pending on one camera       the older is dropped as unpaired
 pending filter set and a start of line          the set is used for the whole line that starts
 APB write to a shadow and the set's copy        the copy takes the shadow as it was before the write
 track clear and track update                    the clear wins
+COMMIT[2] write and a line pair's first word    wear revision: the line pair uses the copy it had; the new set is copied at the next line pair's first word
 ``rst_n`` with an APB access in flight          the access ends with ``pslverr``; it is not replayed after the reset
 ``presetn`` with an APB access in flight        the core completes or drops the access; its response is discarded
 first cycle after either reset                  an APB transfer started then is answered with ``pslverr`` until both sides are out of reset, and is carried normally afterwards

@@ -443,69 +443,96 @@ averages the two views. A measure above the programmed limit means wear.
 Width at half amplitude
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For the width, the responses are read as S[k] = R[k] for 3 <= k <= 4092 and S[k] = 0 for
-every other k (pixels with no response, and places beyond the line). For a peak at pixel
-n with amplitude b::
+For a peak at pixel n with amplitude b, the width is searched outward from n over the
+responses R, at most eight pixels each way::
 
-    if b <= 0:  w = 0                          (no width)
-    H  = b >>> 1
-    jl = the smallest j in 1..8 with S[n-j] <= H
-    jr = the smallest j in 1..8 with S[n+j] <= H
-    if jl or jr does not exist:  w = 0         (the ridge is wider than the window)
-    left edge:   o = S[n-jl], i = S[n-jl+1], L = 16*(n-jl) + floor(16*(H-o) / (i-o))
-    right edge:  o = S[n+jr], i = S[n+jr-1], R = 16*(n+jr) - floor(16*(H-o) / (i-o))
-    w  = R - L                                 (unsigned 9-bit, 1/16 pixel, 2 <= w <= 256)
+    if b <= 0 or b = 32767:  no width          (no ridge, or a clipped top)
+    H = b >>> 1
+    left:  the smallest j in 1..8 with R[n-j] <= H, where R[n-j'] <= R[n-j'+1] for every j' <= j
+    right: the smallest j in 1..8 with R[n+j] <= H, where R[n+j'] <= R[n+j'-1] for every j' <= j
 
-In each edge i > H >= o, so the fraction lies in 0 to 15 and the edge lies between the
-last sample above half amplitude and the first at or below it. The search runs over the
-raw samples: a neighbouring ridge that stays above H carries the search through it, and
-two candidates whose half-amplitude regions touch each find their own edges. A flat top
-(b = R[n+1]) needs no rule of its own, because the peak test picks its left pixel and the
-search starts there; a clipped top that stays above half amplitude for eight pixels past the peak gives w = 0. Because
-b > 0 gives H >= 0 and the samples beyond the line are 0, a peak near either end of the
-line finds its outer edge at the line's end at the latest.
+A side ends with one of three results:
+
+* an edge at j, where R[n-j] (or R[n+j]) is at most H and the samples fall or stay level
+  from n out to it;
+* a rise, where a sample rises above its inner neighbour before any sample reaches H (a
+  neighbouring ridge), or the search reaches a pixel with no response (k < 3 or k > 4092)
+  before an edge: the view then has no width;
+* wide, where all eight samples fall or stay level and stay above H: the ridge is wider
+  than the window.
+
+The rules are taken in that order at each step: a sample with no response ends the side
+with no width, a rise ends it with no width, and a sample at most H ends it with an edge.
+With edges on both sides, at jl and jr::
+
+    left edge:   o = R[n-jl], i = R[n-jl+1], L = 16*(n-jl) + floor(16*(H-o) / (i-o))
+    right edge:  o = R[n+jr], i = R[n+jr-1], R' = 16*(n+jr) - floor(16*(H-o) / (i-o))
+    w = min(R' - L, 254)                       (1/16 pixel)
+
+The width field of a candidate is 8 bits: 0 for no width, 1 to 254 for a width, and 255
+when either side is wide and neither side gives no width. In each edge i > H >= o, so the
+fraction lies in 0 to 15. Both fractions are rounded toward the outside, which widens w
+by half a unit on average; this bias is part of the measure. A flat top (b = R[n+1]) needs
+no rule of its own, because the peak test picks its left pixel and a level sample
+continues the search.
 
 The width is a third field of each candidate, next to its position and amplitude. It
 moves with the candidate through the candidate list, the pair selector and the matcher,
 and does not take part in the list's order, the pairing or the score. The history ring
 is unchanged.
 
+The measure is of the ridge response, not of the raw pixels, so it follows the reflecting
+face only while the face is narrower than the ridge filter's own reach. With the
+coefficient sets of the testbench's workload and wires about 3 to 5 pixels wide at the
+rig's scale, the width grows with the face. A wider face can split into two peaks or give
+a wide result, and a ridge that meets a neighbouring ridge above half amplitude, or the
+line's end, gives no width in that view.
+
 Wear of a point
 ~~~~~~~~~~~~~~~
 
-For the pair's camera c, with centre position x_c, width w_c and calibration table T_c::
+For the pair's camera c, with width w_c and the calibration row that triangulation reads
+last for that camera (row ``k1 >> 2``, with k1 as in section Triangulation)::
 
-    k   = x_c >> 5,  k1 = min(k + 1, 2047)
-    d_c = |T_c[k1] - T_c[k]|                   (the table's slope step at the centre)
-    u_c = w_c * d_c
+    D_c = |T_c[4*row + 3] - T_c[4*row]|        (slope change over six pixels)
+    u_c = w_c * D_c                            (for a width 1 to 254; 0 otherwise)
 
-A width of w_c/16 pixels spans the slope d_c * w_c / (32 * 4096), which is
-h * u_c / 2^17 at the height h of the pair (before rotation), in h's unit of 0.1 mm. The
-wear field of the point word is::
+A width of w_c/16 pixels spans the slope D_c * w_c / (6 * 16 * 4096), which is
+h * u_c / (3 * 2^17) at the height h of the pair (before rotation), in h's unit of
+0.1 mm. The difference over three table steps is used, not one step, because each entry
+is rounded to 2^-12 and one step at the rig's scale is only about 5 units. The wear field
+of the point word is::
 
-    if the point's quality is 0:      wear = 0   (marker word, invalid geometry, cal_update)
-    elif w_0 != 0 and w_1 != 0:       wear = min((h * (u_0 + u_1)) >> 18, 1023)
-    elif exactly one w_c != 0:        wear = min((h * u_c) >> 17, 1023)
-    else:                             wear = 0
+    if the point's quality is 0:        wear = 0      (marker word, invalid geometry, cal_update)
+    elif w_0 = 255 or w_1 = 255:        wear = 1023   (wider than the window)
+    elif u_0 != 0 and u_1 != 0:         wear = min(floor(h * (u_0 + u_1) / (3 * 2^18)), 1023)
+    elif exactly one u_c != 0:          wear = min(floor(h * u_c / (3 * 2^17)), 1023)
+    else:                               wear = 0
     worn = 1 if wear > WEAR_LIMIT else 0
 
 The unit is 0.1 mm, like height and stagger, and the field saturates at 1023 (102.3 mm).
 A new contact wire's full width (about 12 to 13 mm) is about a tenth of the range. A point
 with a width in one view only carries that view's width, and a point with none carries 0.
-A tracked point, a point that starts a new track (bit 35) and a point of either layer
-carry their wear alike; the line-end marker word carries 0 in both fields. A pair that the
-block does not make produces no point, so an unpaired candidate's width is never sent.
-With the reset value 1023 of WEAR_LIMIT, ``worn`` is never set.
+A ridge wider than the window in either view reads as saturated, so the widest faces are
+flagged at any limit below 1023. A tracked point, a point that starts a new track
+(bit 35) and a point of either layer carry their wear alike; the line-end marker word
+carries 0 in both fields. A pair that the block does not make produces no point, so an
+unpaired candidate's width is never sent. With the reset value 1023 of WEAR_LIMIT,
+``worn`` is never set.
 
 Limit
 ~~~~~
 
 WEAR_LIMIT forms the wear set, shadowed like the filter and matcher sets, with COMMIT[2]
-(doc/interface.rst). The rotation stage copies a pending wear set in the cycle after it
-passes a word with the last-of-line bit, and COMMIT[2] then clears, so every word of a
-line is compared with one limit, and a limit written mid-line takes effect at the next
-line. The core reset returns the shadow and the copy to 1023 and clears COMMIT[2]; a
-write cut short by the reset ends with ``pslverr`` and is not made.
+(doc/interface.rst). The rotation stage copies a pending wear set when the first word of
+a line pair enters it (the first word after reset, or after a word with the last-of-line
+bit), and compares that word and the rest of the line with the copy. COMMIT[2] then
+clears. A limit committed while the pipeline is idle therefore applies to the next line
+pair, and one committed mid-line applies from the line pair after. A COMMIT[2] write in
+the cycle in which a first word enters is not seen by that line pair. The core reset
+returns the shadow and the copy to their reset value 1023 and clears COMMIT[2]; a write
+cut short by the reset ends with ``pslverr`` and is not made. A line pair dropped for
+queue room sends no word through the rotation stage, so a pending set stays pending.
 
 Budgets
 ~~~~~~~
@@ -517,10 +544,16 @@ for the base, keeps utilization in the frozen outline at or below 55%, which all
 9.7% more cell area than the base.
 
 The arithmetic is shared where the schedule allows. Each camera has one width unit on its
-response stream (a 19-sample window, the half-amplitude compares and two 4-bit edge
+response stream (a window of responses, the half-amplitude compares and two 4-bit edge
 divisions), not one per candidate, because at most one peak arrives in a cycle. Each
-point needs two 9 x 17-bit products and one 16 x 26-bit product, made once per point in
-the triangulation pipeline, which handles one point a cycle at most; the product with h
-runs beside the stagger product, so triangulation gains no cycle. The window holds
-responses up to eight pixels past the peak, which delays the candidate list by four
-cycles at the end of a line.
+point needs two 8 x 17-bit products, one 16 x 25-bit product and a division by three of
+a 12-bit value, made once per point in the triangulation pipeline, which handles one
+point a cycle at most. The window holds responses up to eight pixels past the peak, which
+delays the candidate list by about four cycles at the end of a line.
+
+The budget of 9.7% more cell area is about 134,000 um2, or about 2,100 scan flops at
+64 um2 each if it were flops alone. A count of the plan's added state (two windows, an
+8-bit width in each of the 64 stored candidates, the width unit's pipelines, the wear
+path through triangulation and the limit set) gives about 1,900 flops, so the
+arithmetic must stay small and the flops few; the wear netlist's trial synthesis is
+compared with the budget before layout (section Size of the wear revision, below).
