@@ -189,9 +189,9 @@ cases:
 bench:
 	sh tb/run.sh
 
-# sign-off's function group on the RTL: lock, design, bench runs, coverage, mutants and the locked goals
+# sign-off's function group on the RTL: lock, design, bench runs, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 # what CI runs on every landing
 ci: model-test check-floorplan-test function ci-flow cells xprop

@@ -62,7 +62,7 @@ utilization rule.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the model's own tests, sign-off's
-function group on the RTL (lock, design, bench, coverage, mutants and the locked goals),
+function group on the RTL (lock, design, bench, coverage and mutants; the locked goals need the layout and are judged by `make signoff`),
 the flow through global placement with the floorplan checks, the equivalence of that
 netlist with the RTL, `signoff run --early` on the placed DEF, the synthesized cell count,
 the four-state reset check and the scan shift simulation.
