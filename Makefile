@@ -27,7 +27,9 @@ FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcar
                flow/outline.py constraints/func.sdc tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+include eco/wear.mk
+
+.PHONY: revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
@@ -122,8 +124,9 @@ $(BUILD)/cts.v: $(BUILD)/cts.def ;
 
 # checks on the placed design
 PLACED_DEF ?= $(BUILD)/placed.def
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(BUILD)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) \
 	    --config flow/config.mk --pin-order flow/pin_order.cfg --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
@@ -139,6 +142,9 @@ runs/layout.png: $(FINAL_GDS)
 
 check-floorplan-test:
 	$(PYTHON) tests/check_floorplan_test.py
+
+revision-checks-test:
+	$(PYTHON) tests/revision_checks_test.py
 
 SIGNOFF_CONFIG ?= signoff/pantin_cgp.toml
 EARLY_DEF ?= $(BUILD)/placed.def
@@ -160,7 +166,13 @@ ci-flow:
 # an earlier one failed, and the target fails if any did. The floorplan check reads the routed DEF,
 # because the final DEF is written without the keep-out's routing blockages.
 SIGNOFF_OUT ?= build/so_full
-signoff: $(FINAL_GDS)
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) wear-signoff || status=1; \
+	exit $$status
+
+signoff-base: $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -168,6 +180,18 @@ signoff: $(FINAL_GDS)
 	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/routed.def || status=1; \
 	exit $$status
+
+# hand-off views of both revisions under build/views, from the final layouts and the sign-off runs'
+# parasitics, and the check that the wear revision's views match the base's
+VIEW_TOOLS = $(MAKE) --no-print-directory -f flow/handoff/views.mk LAYOUT_TOOL="$(LAYOUT_TOOL)"
+.PHONY: views check-views
+views:
+	$(VIEW_TOOLS) VIEWS=build/views/base RESULTS=$(RESULTS) SIGNOFF=$(SIGNOFF_OUT)
+	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT)
+
+check-views:
+	$(PYTHON) scripts/compare_views.py --base build/views/base --revision build/views/wear
+	$(PYTHON) scripts/compare_layouts.py --base build/views/base/pantin_cgp.def --revision build/views/wear/pantin_cgp.def
 
 clean:
 	rm -rf $(BUILD)
@@ -193,6 +217,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
+# the wear revision's sources, design and bench, in CI
+wear-ci: wear-src
+	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
+
 # what CI runs on every landing
-ci: model-test check-floorplan-test function ci-flow cells xprop
+ci: model-test check-floorplan-test revision-checks-test function ci-flow cells xprop
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

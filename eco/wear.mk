@@ -1,0 +1,140 @@
+# the wear revision: the frozen base's sources with eco/wear.patch applied, synthesized, and laid out in
+# the frame of the base's routed database
+WEAR          := build/wear
+WEAR_SRC      := $(WEAR)/src
+WEAR_STAMPS   := $(WEAR)/stamps
+WEAR_NETLIST  := $(WEAR)/synth/pantin_cgp.v
+WEAR_RTL       = $(sort $(wildcard $(WEAR_SRC)/rtl/*.sv))
+WEAR_WORK     := $(abspath $(WEAR))/orfs
+WEAR_RESULTS  := $(WEAR_WORK)/results/ihp-sg13g2/pantin_cgp/wear
+WEAR_LOGS     := $(WEAR_WORK)/logs/ihp-sg13g2/pantin_cgp/wear
+WEAR_FRAME    := $(abspath $(WEAR))/base_frame.def
+WEAR_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath eco/wear_config.mk) \
+                 WORK_HOME=$(WEAR_WORK) OUTLINE=$(abspath flow/outline.mk) BASE_FRAME=$(WEAR_FRAME) \
+                 NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+WEAR_FINAL_DEF := $(WEAR_RESULTS)/6_final.def
+WEAR_FINAL_GDS := $(WEAR_RESULTS)/6_final.gds
+WEAR_CONFIG   ?= signoff/pantin_cgp_wear.toml
+WEAR_SIGNOFF_OUT ?= build/so_wear
+
+.PHONY: wear-src wear-synth wear-cells wear-utilization wear-floorplan wear-place wear-cts wear-route wear-finish \
+        wear-bench wear-function wear-early wear-match wear-signoff wear-picture
+
+# sources: a copy of the base's RTL, model and testbench with the patch applied, and its own cases
+$(WEAR_STAMPS)/src.sum: FORCE
+	@mkdir -p $(WEAR_STAMPS)
+	$(call stamp,eco/wear.patch $(RTL) $(wildcard model/*.py) $(wildcard tb/*))
+
+wear-src: $(WEAR_SRC)/.patched
+$(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
+	rm -rf $(WEAR_SRC)
+	mkdir -p $(WEAR_SRC)/tests
+	cp -r rtl model tb $(WEAR_SRC)/
+	patch -s -p1 -d $(WEAR_SRC) < eco/wear.patch
+	cd $(WEAR_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
+	touch $@
+
+wear-bench: $(WEAR_SRC)/.patched
+	cd $(WEAR_SRC) && sh tb/run.sh
+
+# synthesis, with the base's script and settings
+wear-synth: $(WEAR_NETLIST)
+$(WEAR_NETLIST): $(WEAR_SRC)/.patched
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) $(WEAR_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# size against the plan, and utilization in the frozen outline counted as for the base (at most 55%)
+wear-cells: $(WEAR_NETLIST)
+	@$(PYTHON) scripts/count_cells.py $(WEAR_NETLIST) --target 33500
+
+wear-utilization: $(WEAR_NETLIST)
+	$(PYTHON) scripts/check_utilization.py --netlist $(WEAR_NETLIST) --liberty $(SLOW_LIB) \
+	    --lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) --outline flow/outline.mk --limit 55
+
+# the frame: the base's routed database without its cells and signal wires
+$(WEAR_FRAME): $(BUILD)/routed.def eco/base_frame.tcl
+	@mkdir -p $(@D)
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TOOL) eco/base_frame.tcl > $(WEAR)/base_frame.log 2>&1 \
+	    || (tail -20 $(WEAR)/base_frame.log; exit 1)
+
+$(WEAR_STAMPS)/floorplan.sum: $(WEAR_NETLIST) $(WEAR_FRAME) FORCE
+	@mkdir -p $(WEAR_STAMPS)
+	$(call stamp,$(WEAR_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/floorplan.tcl)
+
+wear-floorplan: $(WEAR)/floorplan.def
+$(WEAR)/floorplan.def: $(WEAR_STAMPS)/floorplan.sum
+	rm -rf $(WEAR_WORK)
+	mkdir -p $(WEAR_RESULTS)
+	cp $(WEAR_NETLIST) $(WEAR_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(WEAR_RESULTS)/1_2_yosys.sdc
+	$(WEAR_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	    do-2_floorplan do-2_floorplan.sdc
+	ODB=$(WEAR_RESULTS)/2_floorplan.odb DEF=$@ $(LAYOUT_TOOL) flow/export.tcl
+
+wear-place: $(WEAR)/placed.def
+$(WEAR)/placed.def: $(WEAR)/floorplan.def
+	$(WEAR_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ODB=$(WEAR_RESULTS)/3_3_place_gp.odb DEF=$(WEAR)/global_place.def VERILOG=$(WEAR)/global_place.v \
+	    $(LAYOUT_TOOL) flow/export.tcl
+	ODB=$(WEAR_RESULTS)/3_3_place_gp.odb SDC=$(WEAR_RESULTS)/2_floorplan.sdc REPORT=$(WEAR)/global_place.rpt \
+	    LOGS="$(WEAR_LOGS)/1_synth.log $(WEAR_LOGS)/3_3_place_gp.log" $(LAYOUT_TOOL) flow/checks.tcl
+	$(WEAR_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(WEAR_RESULTS)/3_6_place_repair_timing.odb $(WEAR_RESULTS)/3_place.odb
+	ODB=$(WEAR_RESULTS)/3_6_place_repair_timing.odb DEF=$@ VERILOG=$(WEAR)/placed.v $(LAYOUT_TOOL) flow/export.tcl
+	ODB=$(WEAR_RESULTS)/3_6_place_repair_timing.odb SDC=$(WEAR_RESULTS)/3_place.sdc REPORT=$(WEAR)/placed.rpt \
+	    LOGS="$(WEAR_LOGS)/3_4_place_resized.log $(WEAR_LOGS)/3_6_place_repair_timing.log" LEGAL=1 \
+	    $(LAYOUT_TOOL) flow/checks.tcl
+
+$(WEAR_STAMPS)/cts.sum: $(WEAR)/placed.def FORCE
+	@mkdir -p $(WEAR_STAMPS)
+	$(call stamp,$(WEAR)/placed.def $(CTS_FILES))
+
+wear-cts: $(WEAR)/cts.def
+$(WEAR)/cts.def: $(WEAR_STAMPS)/cts.sum
+	$(WEAR_ORFS) do-4_1_cts do-4_cts
+	ODB=$(WEAR_RESULTS)/4_cts.odb DEF=$@ VERILOG=$(WEAR)/cts.v $(LAYOUT_TOOL) flow/export.tcl
+
+$(WEAR_STAMPS)/route.sum: $(WEAR)/cts.def FORCE
+	@mkdir -p $(WEAR_STAMPS)
+	$(call stamp,$(WEAR)/cts.def $(ROUTE_FILES))
+
+wear-route: $(WEAR)/routed.def
+$(WEAR)/routed.def: $(WEAR_STAMPS)/route.sum
+	$(WEAR_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(WEAR_RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TOOL) flow/export.tcl
+
+wear-finish: $(WEAR_FINAL_GDS)
+$(WEAR_FINAL_GDS): $(WEAR)/routed.def
+	$(WEAR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(WEAR_ORFS) do-gds
+
+# outline, pins, keep-out, macros and grid of the wear revision against the base
+wear-match: $(WEAR)/routed.def $(BUILD)/routed.def
+	$(PYTHON) scripts/compare_layouts.py --base $(BUILD)/routed.def --revision $(WEAR)/routed.def
+
+wear-function: $(WEAR_SRC)/.patched
+	signoff run $(WEAR_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/wear_function
+
+wear-early: $(WEAR)/placed.def
+	signoff run $(WEAR_CONFIG) --early $(WEAR)/placed.def
+
+wear-picture: $(WEAR_FINAL_GDS)
+	DEF=$(WEAR_FINAL_DEF) IMAGE=$(WEAR)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	    flow/layout_picture.tcl > $(WEAR)/layout_picture.log 2>&1
+	convert $(WEAR)/layout.png -resize 800x -colors 64 PNG8:runs/layout_wear.png
+
+# the whole sign-off of the wear revision and the own checks on it
+wear-signoff: $(WEAR_FINAL_GDS)
+	status=0; \
+	signoff run $(WEAR_CONFIG) --out $(WEAR_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(WEAR_RESULTS)/6_final.v \
+	    SCAN_FLOW_LOG=$(WEAR_LOGS)/3_3_place_gp.log SCAN_WORK=build/checks/wear_scan_shift || status=1; \
+	$(MAKE) -f tools/checks.mk xprop XPROP_RTL="$(WEAR_SRC)/rtl/cgp_pkg.sv $(filter-out %/cgp_pkg.sv,$(WEAR_RTL))" \
+	    XPROP_WORK=build/checks/wear_xprop || status=1; \
+	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(WEAR_FINAL_DEF) CLOCK_SPEF=$(WEAR_RESULTS)/6_final.spef \
+	    CLOCK_REPORT=build/checks/wear_clock_tree.rpt || status=1; \
+	$(MAKE) check-floorplan PLACED_DEF=$(WEAR)/routed.def CHECK_FLOORPLAN_DEF=$(WEAR)/floorplan.def || status=1; \
+	$(MAKE) wear-utilization || status=1; \
+	$(MAKE) wear-match || status=1; \
+	exit $$status

@@ -1,0 +1,48 @@
+# hand-off views of one revision, from its final layout and its sign-off run's parasitics:
+# make -f flow/handoff/views.mk VIEWS=DIR RESULTS=DIR SIGNOFF=DIR LAYOUT_TOOL=COMMAND
+.SECONDEXPANSION:
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+CELLS_slow   := slow_1p08V_125C
+CELLS_typ    := typ_1p20V_25C
+CELLS_fast   := fast_1p32V_m40C
+SRAMS_slow   := slow_1p08V_125C
+SRAMS_typ    := typ_1p20V_25C
+SRAMS_fast   := fast_1p32V_m55C
+corner_libs   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$(1)).lib \
+                $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_$(SRAMS_$(1)).lib)
+
+.PHONY: views
+views: $(if $(LAYOUT_TOOL),,$(error LAYOUT_TOOL is not set)) $(VIEWS)/pantin_cgp.gds $(VIEWS)/pantin_cgp.v $(VIEWS)/pantin_cgp.def $(VIEWS)/pantin_cgp.lef \
+       $(foreach c,slow typ fast,$(VIEWS)/pantin_cgp_$(c).lib $(VIEWS)/pantin_cgp_$(c).spef) \
+       $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/pin_order.cfg
+
+$(VIEWS)/pantin_cgp.%: $(RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pin_order.cfg: flow/pin_order.cfg
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pantin_cgp.lef: $(RESULTS)/6_final.odb flow/handoff/views.tcl
+	@mkdir -p $(@D)
+	LIBS="$(call corner_libs,typ)" ODB=$< VIEW=lef OUT=$@ $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/lef.log 2>&1 \
+	    || (tail -20 $(@D)/lef.log; exit 1)
+
+$(VIEWS)/pantin_cgp_%.spef: $(SIGNOFF)/parasitics/$$(CELLS_$$*).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/nodrive.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/pantin_cgp_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/pantin_cgp_%.spef $(VIEWS)/nodrive.sdc flow/handoff/views.tcl
+	LIBS="$(call corner_libs,$*)" ODB=$< VIEW=lib CORNER=$* SPEF=$(VIEWS)/pantin_cgp_$*.spef SDC=$(VIEWS)/nodrive.sdc \
+	    OUT=$@ $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/lib_$*.log 2>&1 || (tail -20 $(@D)/lib_$*.log; exit 1)

@@ -1,0 +1,12 @@
+include = ["signoff/pantin_cgp_wear.limits.toml", "signoff/pantin_cgp_common.toml"]
+design = "eco/wear.json"
+
+[files]
+synth = "build/wear/synth/pantin_cgp.v"
+def = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/wear/6_final.def"
+gds = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/wear/6_final.gds"
+
+[frozen]
+start = "build/flow/orfs/results/ihp-sg13g2/pantin_cgp/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top level has integrated the base: the wear revision keeps its ports, pin shapes, pin order and outline"
