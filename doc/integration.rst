@@ -8,8 +8,9 @@ gives what the top level needs to place, feed, clock and time it.
 Outline and keep-out
 --------------------
 
-The outline follows from the utilization rule of the specification (section Floorplan).
-At the current netlist it is 2174.88 x 1678.32 um. A keep-out of 140 x 140 um at the
+The outline follows from the utilization rule of the specification (section Floorplan) and
+is frozen in ``flow/outline.mk``: a die of 2172.96 x 1678.32 um with a core of
+2152.80 x 1655.64 um, for both revisions. A keep-out of 140 x 140 um at the
 north-east corner holds the chip's process and temperature monitor. The block has a
 placement blockage and a routing blockage on every layer there, so the top level may
 route into it from TopMetal2 only as its own rules allow.
@@ -48,7 +49,9 @@ Port timing
 -----------
 
 The budgets are the specification's, counted from the mean clock arrival at the
-block's registers. Every output comes from a flop with only buffers after it.
+block's registers. Every output comes from a flop with only buffers after it. The block is
+one flat level with no hardened blocks inside, so its flat timing at sign-off is the
+level's own timing, and the Liberty views carry it to the top level.
 
 ================================== ======== ======= ================ ===========
 Ports                              Clock    Budget  Driver           Load

@@ -345,6 +345,13 @@ camera for two pixels a cycle), 9,000 in the two peak detectors, 4,700 in the pa
 selector (two lists per camera and the admitted pair, 2,500 flops), and 15,800 in
 triangulation, rotation and the roll filter.
 
+The final RTL drop (the wear revision) has a budget in area, not in cells. Its standard-cell
+area with scan flops, counted exactly as for the base by ``scripts/check_utilization.py``
+(the rule of section Floorplan, in the frozen outline), must keep utilization at or below
+55%. The base netlist of the RTL freeze counts 1,376,523 um2 over 2,751,574 um2 of free
+core area, which is 50.0%, so the drop may add about 136,800 um2 (9.9%) of cell area with
+scan flops. The design is neither padded nor cut to meet a cell count.
+
 Floorplan
 ---------
 
