@@ -16,6 +16,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 4    f8b9b2a, no M5 straps   GDS              +0.595    0        +0.025    2          0       2,145,835       ``08_scan_input_buffers.rst``
 5    f8b9b2a, scan buffers   GDS              +0.681    0        met       2          0       2,146,724       stopped sign-off, see below
 6    c7f5280, skew bound     GDS              +0.636    0        +0.076    1          0       2,151,550       ``09_first_signoff.rst``
+7    f624a00, clean clone    GDS              +0.636    0        +0.076    1          0       2,151,550       ``10_clean_signoff.rst``
 ===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -25,4 +26,5 @@ were committed later as 9b5f2b9. "met" means the flow's hold repair ended with e
 figures are from the sign-off timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``).
 A whole sign-off run on run 5 was stopped after 13 minutes, because its inputs were rebuilt under it when
 the skew bound was added. Run 6 is the same layout as the trial ``skew150`` of record 06, rebuilt from
-the committed RTL.
+the committed RTL. Run 7 is one ``make signoff`` from a fresh clone with an empty build folder; its
+figures equal run 6's.

@@ -12,27 +12,26 @@ single-port SRAMs.
 ![Routed layout](runs/layout.png)
 
 The picture is the routed block (seven SRAMs, keep-out at the north-east corner, pins on
-the west, east and south edges) from run 6 of runs/table.rst.
+the west, east and south edges) from run 7 of runs/table.rst.
 
-**The base revision is signed off.** The whole `signoff run signoff/pantin_cgp.toml` on the
-routed layout of run 6 (the flow of commit `b77c833` on the RTL of `c7f5280`, which is the
-same RTL) ended `SIGNOFF PASS pantin_cgp: 29 passed` with frozen, rebuilt, levels, faults
-and record not applicable (runs/09_first_signoff.rst). The project's own checks (scan
-shift through all eight chains, the four-state reset check, the floorplan check and the
-clock tree report) pass as stated in checks/README.rst and runs/. The wear revision is not
-built yet.
+**The base revision is signed off.** One `make signoff NUM_CORES=8` from a fresh clone of commit
+`f624a00` with an empty build folder (run 7 of runs/table.rst, 42 minutes) rebuilt the layout from
+committed files and ended `SIGNOFF PASS pantin_cgp: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, and the project's own checks (scan shift through all eight chains, the four-state
+reset check, the clock tree report and the floorplan check) passed (runs/10_clean_signoff.rst). Its
+figures equal those of run 6. The block is one flat level, so its flat timing is the level's own
+timing. The wear revision is in progress (eco/).
 
-Still open: the hand-off views (LEF, Liberty per corner, SPEF, SDC export), the check
-that a later revision keeps this outline and pin order, `make signoff` run as one command
-from a clean checkout (its stages were run one by one for run 6), and the size, which is
-2.3 times the planned 31,000 cells (section Targets).
+Still open: the wear revision's sign-off, and the size, which is 2.3 times the planned 31,000
+cells (section Targets).
 
 The RTL is frozen at commit `9b5f2b9`, and the outline at 2172.96 x 1678.32 um
 (3,646,922 um2) in flow/outline.mk (doc/specification.rst, section RTL freeze).
 
 ## Targets
 
-Figures are from the sign-off run of run 6 (runs/signoff.csv) unless another source is named.
+Figures are from the sign-off run of run 7 (commit `f624a00`, runs/signoff.csv holds the same
+figures from run 6) unless another source is named.
 
 | Target (specification) | Limit | Measured | Where |
 |---|---|---|---|
