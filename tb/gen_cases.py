@@ -37,6 +37,7 @@ OP_CUT = 0x13
 OP_FIRST = 0x14
 OP_STEP = 0x15
 OP_LINK = 0x16
+OP_RACE = 0x17
 
 MODE_NORMAL = 0
 MODE_NO_START = 1
@@ -392,6 +393,30 @@ class Run:
             return result
         self.emit(Lazy(program))
         self.now += ACCESS_CYCLES * words
+
+    # An access to the first word of the record that ends the job's line, launched delay
+    # cycles after the last beat. The testbench judges a write by the order that a read
+    # launched at the same offset saw.
+    def race(self, job, delay, write, data, previous):
+        require(job.camera == 1, f"{self.name}: history races are on camera 1")
+        found = {}
+        self.at(self.now, lambda m: found.update(pointer=m.hist_pointer[1]))
+
+        def address():
+            return cgp.HIST_BASE[1] + 4 * found["pointer"]
+
+        if not write:
+            self.emit(OP_WRITE << 24, Lazy(address), previous)
+            self.at(self.now, lambda m: m.write(address(), previous))
+            self.now += ACCESS_CYCLES
+            self.guard()
+        self.at(job.end + 2, lambda m: found.update(record=m.history[1][found["pointer"]]))
+        self.emit(OP_RACE << 24 | int(write), job.index, delay, Lazy(address), data, previous,
+                  Lazy(lambda: found["record"]))
+        self.now = max(self.now, job.end + 1 + delay) + 2 * ACCESS_CYCLES
+        if write:
+            self.emit(OP_WRITE << 24, Lazy(address), Lazy(lambda: found["record"]))
+            self.now += ACCESS_CYCLES
 
     def link(self):
         self.emit(OP_LINK << 24)
@@ -1379,7 +1404,26 @@ def registers():
     run.at(run.now, lambda m: pointers.update(h0=m.hist_pointer[0], h1=m.hist_pointer[1]))
     for camera in (0, 1):
         run.emit(Lazy(lambda camera=camera: history_reads(run, camera, pointers[f"h{camera}"])))
+
+    run.step("history records against host accesses")
+    history_races(run)
+    run.finish()
     return run
+
+
+# Empty lines give one-word records. The lines come every 2,500 cycles, so the pclk phase at
+# a last beat takes four values 5 ns apart. Each write comes exactly 10,000 cycles after the
+# read whose order it must keep, which is 4,167 pclk periods with the 8.334 ns that the
+# simulator makes of 8.333 ns at 1 ps.
+def history_races(run):
+    flat = [100] * cgp.LINE_PIXELS
+    jobs = [run.pair(flat, flat, gap=452)[1] for _ in range(16)]
+    for block, delay in ((0, 0), (8, 1)):
+        for k in range(8):
+            job = jobs[block + k]
+            run.wait_beat(job, 1000)
+            run.race(job, delay, write=k >= 4, data=0x7E570000 | (block + k) << 8 | 0xE0,
+                     previous=0x01D00000 | (block + k) << 8 | 0xE0)
 
 
 def history_reads(run, camera, pointer):

@@ -10,6 +10,7 @@ module pantin_cgp_tb;
   localparam int ALTERNATES = 16;
   localparam int APB_TIMEOUT = 400;
   localparam int ERROR_PRINTS = 20;
+  localparam int RACE_OFFSETS = 64;
 
   localparam logic [31:0] PROGRAM_MAGIC = 32'h4347_5042;
 
@@ -37,6 +38,7 @@ module pantin_cgp_tb;
   localparam logic [7:0] OP_FIRST = 8'h14;
   localparam logic [7:0] OP_STEP = 8'h15;
   localparam logic [7:0] OP_LINK = 8'h16;
+  localparam logic [7:0] OP_RACE = 8'h17;
 
   // line modes
   localparam int MODE_NORMAL = 0;
@@ -172,6 +174,11 @@ module pantin_cgp_tb;
   int imu_busy_max;
   int release_ready_cycles;
 
+  // history races by launch offset (-1 unseen, 0 access first, 1 record first)
+  longint launch_cycle;
+  int race_order [RACE_OFFSETS];
+  int race_reads [2];
+
   task automatic fail(input string message);
     if (errors == 0)
       first_error = $sformatf("cycle %0d, %s", cycle, message);
@@ -235,6 +242,7 @@ module pantin_cgp_tb;
     paddr = address;
     pwdata = write ? data : $urandom;
     @(posedge pclk);
+    launch_cycle = cycle;
     @(negedge pclk);
     penable = 1'b1;
     forever begin
@@ -830,6 +838,62 @@ module pantin_cgp_tb;
         OP_LINK: begin
           wait_link();
         end
+        OP_RACE: begin
+          int line;
+          int delay;
+          logic [15:0] address;
+          logic [31:0] data;
+          logic [31:0] previous;
+          logic [31:0] record;
+          logic [31:0] value;
+          longint offset;
+          string first;
+          line = int'(fetch());
+          delay = int'(fetch());
+          address = 16'(fetch());
+          data = fetch();
+          previous = fetch();
+          record = fetch();
+          wait (progress[1] >= longint'(line) * 4096 + 2048);
+          repeat (delay) @(posedge clk);
+          if (header[0])
+            apb_write(address, data);
+          else
+            apb_read(address, value);
+          offset = launch_cycle - last_beat_cycle[1][line];
+
+          // a read shows the order by its value, and a write must keep the order of the reads at its offset
+          if (offset < 0 || offset >= RACE_OFFSETS) begin
+            fail($sformatf("access to %04h launched %0d cycles after the last beat of line %0d", address,
+                           offset, line));
+          end else if (!header[0]) begin
+            if (value != previous && value != record) begin
+              fail($sformatf("read %04h across the record of line %0d: expected %08h or %08h seen %08h",
+                             address, line, previous, record, value));
+            end else if (race_order[offset] >= 0 && race_order[offset] != int'(value == record)) begin
+              fail($sformatf("reads launched %0d cycles after a last beat meet the record in both orders",
+                             offset));
+            end else begin
+              race_order[offset] = int'(value == record);
+              race_reads[race_order[offset]]++;
+              first = value == record ? "record" : "read";
+              $display("history read %0d cycles after the last beat of line %0d: %s first", offset, line, first);
+            end
+          end else begin
+            apb_read(address, value);
+            if (race_order[offset] < 0) begin
+              fail($sformatf("no history read was launched %0d cycles after a last beat", offset));
+            end else begin
+              first = race_order[offset] != 0 ? "record" : "write";
+              if (value != (race_order[offset] != 0 ? data : record))
+                fail($sformatf("write %08h to %04h %0d cycles after the last beat of line %0d, %s first: reads back %08h",
+                               data, address, offset, line, first, value));
+              else
+                $display("history write %0d cycles after the last beat of line %0d: %s first", offset, line,
+                         first);
+            end
+          end
+        end
         OP_STEP: begin
           $display("step %0d at cycle %0d", fetch(), cycle);
         end
@@ -906,6 +970,9 @@ module pantin_cgp_tb;
       end
     end
 
+    if (race_reads[0] + race_reads[1] > 0 && (race_reads[0] == 0 || race_reads[1] == 0))
+      fail($sformatf("history reads across a record: %0d went first and %0d after it, so the offsets miss it",
+                     race_reads[0], race_reads[1]));
     if (imu_busy_max > 0)
       $display("imu_ready low for at most %0d cycles after a sample", imu_busy_max);
     $display("apb link up after at most %0d ID reads", link_tries);
@@ -958,6 +1025,10 @@ module pantin_cgp_tb;
     answer_time = 0.0;
     cut_time = 0.0;
     release_ready_cycles = 0;
+    launch_cycle = 0;
+    race_reads = '{0, 0};
+    for (int k = 0; k < RACE_OFFSETS; k++)
+      race_order[k] = -1;
     for (int camera = 0; camera < 2; camera++) begin
       job_count[camera] = 0;
       job_done[camera] = 0;
