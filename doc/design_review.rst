@@ -168,7 +168,7 @@ listed in the first column. The plan was then fixed as the table states.
      - high
      - The added flops (windows, widths in 64 stored candidates, pipelines, wear path) come to about 2,050, and with the arithmetic about 181,000 um2 against a budget of about 134,000 um2
      - Widths are stored in 8 bits, the budget is stated in flops and area, and the wear netlist's trial synthesis is compared with it before layout
-     - ``make wear-cells`` (utilization check of the wear revision)
+     - ``make wear-utilization`` (scripts/check_utilization.py)
    * - W8
      - medium
      - A copy after the last word of a line applies a limit committed while idle only from the second line pair; a COMMIT[2] write in the cycle of the copy has no defined outcome

@@ -501,8 +501,8 @@ Wear of a point
 For the pair's camera c, with width w_c and the calibration row that triangulation reads
 last for that camera (row ``k1 >> 2``, with k1 as in section Triangulation)::
 
-    D_c = |T_c[4*row + 3] - T_c[4*row]|        (slope change over six pixels)
-    u_c = w_c * D_c                            (for a width 1 to 254; 0 otherwise)
+    D_c = min(|T_c[4*row + 3] - T_c[4*row]|, 255)   (slope change over six pixels)
+    u_c = w_c * D_c                                  (for a width 1 to 254; 0 otherwise)
 
 A width of w_c/16 pixels spans the slope D_c * w_c / (6 * 16 * 4096), which is
 h * u_c / (3 * 2^17) at the height h of the pair (before rotation), in h's unit of
@@ -512,12 +512,16 @@ of the point word is::
 
     if the point's quality is 0:        wear = 0      (marker word, invalid geometry, cal_update)
     elif w_0 = 255 or w_1 = 255:        wear = 1023   (wider than the window)
-    elif u_0 != 0 and u_1 != 0:         wear = min(floor(h * (u_0 + u_1) / (3 * 2^18)), 1023)
-    elif exactly one u_c != 0:          wear = min(floor(h * u_c / (3 * 2^17)), 1023)
-    else:                               wear = 0
+    elif u_0 != 0 and u_1 != 0:         U = min(u_0 + u_1, 65535)
+    elif exactly one u_c != 0:          U = min(2 * u_c, 65535)
+    else:                               U = 0
+    wear = min(floor(h * U / (3 * 2^18)), 1023)   (where U was formed)
     worn = 1 if wear > WEAR_LIMIT else 0
 
 The unit is 0.1 mm, like height and stagger, and the field saturates at 1023 (102.3 mm).
+D_c and U saturate to keep the products at 8 x 8 and 16 x 16 bits. Neither limit is
+reached in normal use (D_c is about 14 at the rig's scale), and at a height above 1.23 m
+a saturated U gives the saturated wear of 1023 anyway.
 A new contact wire's full width (about 12 to 13 mm) is about a tenth of the range. A point
 with a width in one view only carries that view's width, and a point with none carries 0.
 A ridge wider than the window in either view reads as saturated, so the widest faces are
@@ -553,7 +557,7 @@ for the base, keeps utilization in the frozen outline at or below 55%, which all
 The arithmetic is shared where the schedule allows. Each camera has one width unit on its
 response stream (a window of responses, the half-amplitude compares and two 4-bit edge
 divisions), not one per candidate, because at most one peak arrives in a cycle. Each
-point needs two 8 x 17-bit products, one 16 x 25-bit product and a division by three of
+point needs two 8 x 8-bit products, one 16 x 16-bit product and a division by three of
 a 12-bit value, made once per point in the triangulation pipeline, which handles one
 point a cycle at most. The window holds responses up to eight pixels past the peak, which
 delays the candidate list by about four cycles at the end of a line.
