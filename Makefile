@@ -166,15 +166,18 @@ ci-flow:
 # an earlier one failed, and the target fails if any did. The floorplan check reads the routed DEF,
 # because the final DEF is written without the keep-out's routing blockages.
 SIGNOFF_OUT ?= build/so_full
+# SIGNOFF_FLAGS=--release gives the release bars. The views and their check follow both runs.
+SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) wear-signoff || status=1; \
+	$(MAKE) views check-views || status=1; \
 	exit $$status
 
 signoff-base: $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) -f tools/checks.mk xprop || status=1; \
 	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \

@@ -127,7 +127,7 @@ wear-picture: $(WEAR_FINAL_GDS)
 # the whole sign-off of the wear revision and the own checks on it
 wear-signoff: $(WEAR_FINAL_GDS)
 	status=0; \
-	signoff run $(WEAR_CONFIG) --out $(WEAR_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(WEAR_CONFIG) $(SIGNOFF_FLAGS) --out $(WEAR_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(WEAR_RESULTS)/6_final.v \
 	    SCAN_FLOW_LOG=$(WEAR_LOGS)/3_3_place_gp.log SCAN_WORK=build/checks/wear_scan_shift || status=1; \
 	$(MAKE) -f tools/checks.mk xprop XPROP_RTL="$(WEAR_SRC)/rtl/cgp_pkg.sv $(filter-out %/cgp_pkg.sv,$(WEAR_RTL))" \
