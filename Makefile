@@ -225,5 +225,5 @@ wear-ci: wear-src
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test function ci-flow cells xprop
+ci: model-test check-floorplan-test revision-checks-test function ci-flow cells xprop wear-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

@@ -538,8 +538,11 @@ WEAR_LIMIT forms the wear set, shadowed like the filter and matcher sets, with C
 (doc/interface.rst). The rotation stage copies a pending wear set when the first word of
 a line pair enters it (the first word after reset, or after a word with the last-of-line
 bit), and compares that word and the rest of the line with the copy. COMMIT[2] then
-clears. A limit committed while the pipeline is idle therefore applies to the next line
-pair, and one committed mid-line applies from the line pair after. A COMMIT[2] write in
+clears. The marker word of a line pair with no point passes the rotation stage like a
+point and takes a pending set too. A limit committed before a line pair's first word
+reaches the rotation stage (while the pipeline is idle, or while the pair's camera lines
+still arrive) applies to that line pair, and one committed while its words pass the
+rotation stage applies from the next line pair. A COMMIT[2] write in
 the cycle in which a first word enters is not seen by that line pair. The core reset
 returns the shadow and the copy to their reset value 1023 and clears COMMIT[2]; a write
 cut short by the reset ends with ``pslverr`` and is not made. A line pair dropped for
@@ -567,4 +570,25 @@ The budget of 9.7% more cell area is about 134,000 um2, or about 2,100 scan flop
 8-bit width in each of the 64 stored candidates, the width unit's pipelines, the wear
 path through triangulation and the limit set) gives about 1,900 flops, so the
 arithmetic must stay small and the flops few; the wear netlist's trial synthesis is
-compared with the budget before layout (section Size of the wear revision, below).
+compared with the budget before layout (section Size of the wear revision).
+
+Size of the wear revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the wear revision (``make wear-synth wear-cells wear-utilization``) gave
+82,690 logic cells and 13,743 registers, against 70,700 and 12,372 for the base. Its
+standard-cell area with scan flops is 1,570,704 um2, which is 57.1% of the free core area
+of the frozen outline, against the limit of 55% (1,513,366 um2). The wear revision misses
+its area budget by about 57,300 um2, and this is open. Trial synthesis of single units put
+the growth over the base at about 57,700 um2 in each peak detector (the lookahead, the two
+edge searches with their divisions, and the width in the working list), 41,300 um2 in
+triangulation (the three products and the sum carried beside the divider), 26,900 um2 in
+the pair selector (8-bit widths in five stored lists) and about 6,000 um2 elsewhere. The
+peak detector's edge searches only just meet the clock at synthesis, which sizes their
+gates up. The sharing of one edge search between the two sides, and a wider timing margin
+there, are the known ways to recover area; neither was done. The function is not cut to
+meet the budget.
+
+The wear revision adds four cycles of latency in the peak detector's lookahead, so the
+testbench's ``latency`` run gives 76 cycles against the limit of 112, and the line rate
+stays 2,048 cycles.

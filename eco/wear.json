@@ -63,14 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=pairing",
-      "+test=geometry",
-      "+test=sets",
-      "+test=queue",
-      "+test=registers"
+      "+test=workload +cases=build/wear/src/tests/cases",
+      "+test=latency +cases=build/wear/src/tests/cases",
+      "+test=resets +cases=build/wear/src/tests/cases",
+      "+test=pairing +cases=build/wear/src/tests/cases",
+      "+test=geometry +cases=build/wear/src/tests/cases",
+      "+test=sets +cases=build/wear/src/tests/cases",
+      "+test=queue +cases=build/wear/src/tests/cases",
+      "+test=registers +cases=build/wear/src/tests/cases",
+      "+test=wear +cases=build/wear/src/tests/cases",
+      "+test=wear_limit +cases=build/wear/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

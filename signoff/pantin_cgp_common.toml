@@ -85,12 +85,6 @@ from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
 reason = "the response is held from the core's acknowledge, and the APB side takes it on an answer that follows the synchronized acknowledge toggle"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_bridge.prdata[31]"]
-to = ["scan_out"]
-reason = "the last pclk flop of scan chain 7 drives scan_out[7], which the RTL ties low and no function reads; in shift mode clk and pclk run in phase"
-
 # the top level feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps. The points
 # assume TopMetal2 straps at a 100 um pitch for each net, VDD from y = 50 um and VSS from y = 100 um, and
 # are written by scripts/power_sources.py from the final DEF.

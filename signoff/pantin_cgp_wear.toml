@@ -10,3 +10,11 @@ gds = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/wear/6_final.gds"
 start = "build/flow/orfs/results/ihp-sg13g2/pantin_cgp/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top level has integrated the base: the wear revision keeps its ports, pin shapes, pin order and outline"
+
+# the scan stitching by place decides which pclk flop ends chain 7
+[[crossing]]
+scheme = "other"
+from = ["u_apb_bridge.prdata[28]"]
+to = ["scan_out"]
+reason = "the last pclk flop of scan chain 7 drives scan_out[7], which the RTL ties low and no function reads; in shift mode clk and pclk run in phase"
+
