@@ -1,24 +1,58 @@
 Integration notes
 =================
 
-Pantin-CGP is delivered as one flat hard block, ``pantin_cgp``, with its GDS, netlist,
-LEF, a Liberty timing model per corner, the SDC of each mode and the pin order. This note
-gives what the top level needs to place, feed, clock and time it.
+Pantin-CGP is delivered as one flat hard block, ``pantin_cgp``, in two revisions with the
+same outline, pins, keep-out, macro placements and power grid. The ``base`` revision goes
+into the measurement-only vehicles. The ``wear`` revision adds the contact-wire wear fields
+of the point word (doc/specification.rst, section Wear revision) and goes into every other
+vehicle. Either can replace the other in a top level without a change of floorplan, power
+or routing at the top.
+
+Views
+-----
+
+``make views`` writes the views of each revision under ``build/views/base`` and
+``build/views/wear``, from the final layout and the sign-off run's parasitics. None of them
+is committed.
+
+============================== ==============================================================
+File                           Content
+============================== ==============================================================
+``pantin_cgp.gds``             signed-off layout, with the SRAMs' GDS merged in
+``pantin_cgp.v``               final netlist
+``pantin_cgp.def``             final layout database
+``pantin_cgp.lef``             abstract: pins on their layers, every layer used blocked over the die
+``pantin_cgp_slow.lib``        timing model at slow_1p08V_125C with maximum RC
+``pantin_cgp_typ.lib``         timing model at typ_1p20V_25C
+``pantin_cgp_fast.lib``        timing model at fast_1p32V_m40C with minimum RC
+``pantin_cgp_CORNER.spef``     parasitics of each corner, as extracted by the sign-off run
+``func.sdc``, ``shift.sdc``    the constraints of each mode
+``pin_order.cfg``              the pin order that the floorplan places from
+============================== ==============================================================
+
+Each timing model is written in a session that has loaded that corner alone, from an SDC
+without driving cells, so that every arc is the block's own and the fast model has its own
+clock-to-output. ``make check-views`` compares the wear revision's views with the base's:
+size, pin names, directions, layers and shapes, pin order along each edge, obstructions
+and the pin order file from the LEF, and die, rows, pins, keep-out, macros and grid from
+the final DEFs. It fails on any difference.
 
 Outline and keep-out
 --------------------
 
 The outline follows from the utilization rule of the specification (section Floorplan) and
 is frozen in ``flow/outline.mk``: a die of 2172.96 x 1678.32 um with a core of
-2152.80 x 1655.64 um, for both revisions. A keep-out of 140 x 140 um at the
-north-east corner holds the chip's process and temperature monitor. The block has a
-placement blockage and a routing blockage on every layer there, so the top level may
-route into it from TopMetal2 only as its own rules allow.
+2152.80 x 1655.64 um, for both revisions. A keep-out of 140 x 140 um at the north-east
+corner holds the chip's process and temperature monitor. The block has a placement blockage
+and a routing blockage on every layer there, so the top level may route into it from
+TopMetal2 only as its own rules allow.
 
 Pins
 ----
 
-The pin order is ``flow/pin_order.cfg``, which the floorplan script places from.
+The pin order is ``flow/pin_order.cfg``, which the floorplan script places from. The wear
+revision takes its pins from the base's routed database, so both have the same 298 pins in
+the same places.
 
 ========== ================================================ ============================================
 Edge       Pins                                             Between
@@ -33,6 +67,27 @@ south      APB, ``imu_*``, ``test_mode``, ``scan_*``,       hist1 and outq, ``cl
 Signals and clocks use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps. TopMetal2 belongs to the top level.
 
+Power
+-----
+
+The block's supply pins are vertical TopMetal1 straps of VDD and VSS at a 75.6 um pitch.
+The top level joins them with horizontal TopMetal2 straps and vias at every crossing. Both
+revisions were signed off with TopMetal2 straps at a 100 um pitch for each net, VDD from
+y = 50 um and VSS from y = 100 um, fed at every crossing.
+
+The specification's static drop limit is 3% per rail, and the drops of the levels add. The
+block's own share, measured from the crossings at the workload's power, is small, and the
+top keeps the rest.
+
+Figures are from the sign-off runs of runs 7 (base) and 8 (wear) of runs/table.rst.
+
+========== ============ ================= =================================
+Revision   Power        Drop in block     Left to the top of the 3% limit
+========== ============ ================= =================================
+base       23.4 mW      0.74 mV (0.06%)   2.94%
+wear       29.0 mW      0.80 mV (0.07%)   2.93%
+========== ============ ================= =================================
+
 Clocks and resets
 -----------------
 
@@ -41,9 +96,21 @@ asynchronous at the pins and synchronized inside the block in assertion and rele
 each clock must run for at least three cycles while its reset is low. A reset of one
 domain alone is allowed at any time (doc/interface.rst, section Resets).
 
-In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the tester drives ``clk`` and ``pclk``
-in phase at 25 MHz and holds both resets inactive. The eight chains run from
-``scan_in[k]`` to ``scan_out[k]``. The ``pclk`` flops end chain 7 behind a lockup latch.
+Clock insertion from the pin to the registers, from the timing models of runs 7 and 8
+(``min_clock_tree_path`` to ``max_clock_tree_path``, at an ideal input edge), in ns:
+
+========= ======= ================ ================ ================
+Revision  Clock   slow             typical          fast
+========= ======= ================ ================ ================
+base      clk     1.481 to 1.677   0.938 to 1.060   0.634 to 0.719
+base      pclk    0.365 to 0.372   0.238 to 0.246   0.168 to 0.176
+wear      clk     1.557 to 1.737   0.993 to 1.114   0.672 to 0.764
+wear      pclk    0.384 to 0.392   0.249 to 0.256   0.175 to 0.184
+========= ======= ================ ================ ================
+
+The top level balances its own ``clk`` tree against these figures. The wear revision's
+tree is about 60 ps longer, so a top built for the base must be checked again with the
+wear revision's models.
 
 Port timing
 -----------
@@ -64,13 +131,12 @@ APB3 ports                         pclk     8.0 ns  sg13g2_buf_4     20 fF
 ``test_mode``, ``scan_en``         none     static in each mode
 ================================== ======== ======= ================ ===========
 
-Power
------
+Scan
+----
 
-The static IR-drop limit of 3% per rail applies to the block's own grid, measured from the
-points where the top level's TopMetal2 straps cross the block's TopMetal1 straps. The top
-level's own drop adds to it, so the top must keep its share of the rail budget apart.
-
-The block's sign-off assumes TopMetal2 straps at a 100 um pitch for each net, VDD from y = 50 um and VSS
-from y = 100 um, fed at every crossing with the block's TopMetal1 straps. The drop measured there was
-0.74 mV (0.06%) at 23.4 mW.
+Every flop is a scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``,
+balanced within 10%. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the tester drives
+``clk`` and ``pclk`` in phase at 25 MHz and holds both resets inactive. The ``pclk`` flops
+end chain 7 behind a lockup latch (``sg13g2_dllrq_1``). The chains are stitched by place,
+so their order differs between the revisions; the base's chains hold 1,546 and 1,547 flops
+and the wear revision's 1,717 and 1,718.

@@ -17,6 +17,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 5    f8b9b2a, scan buffers   GDS              +0.681    0        met       2          0       2,146,724       stopped sign-off, see below
 6    c7f5280, skew bound     GDS              +0.636    0        +0.076    1          0       2,151,550       ``09_first_signoff.rst``
 7    f624a00, clean clone    GDS              +0.636    0        +0.076    1          0       2,151,550       ``10_clean_signoff.rst``
+8    8222beb, wear revision  GDS              +0.508    0        +0.023    4          0       2,354,083       ``11_wear_signoff.rst``
 ===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -27,4 +28,5 @@ figures are from the sign-off timing checks (``--only slack,electrical,clocks,sd
 A whole sign-off run on run 5 was stopped after 13 minutes, because its inputs were rebuilt under it when
 the skew bound was added. Run 6 is the same layout as the trial ``skew150`` of record 06, rebuilt from
 the committed RTL. Run 7 is one ``make signoff`` from a fresh clone with an empty build folder; its
-figures equal run 6's.
+figures equal run 6's. Run 8 is the wear revision, laid out in run 7's frame, with the figures of its
+whole sign-off run.

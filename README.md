@@ -9,73 +9,96 @@ and sends height and stagger as 64-bit points on an AXI4-Stream port. Tables and
 load over APB3 on their own clock. The block is one flat hard block in IHP SG13G2 with seven
 single-port SRAMs.
 
-![Routed layout](runs/layout.png)
+![Routed layout of the wear revision](runs/layout_wear.png)
 
-The picture is the routed block (seven SRAMs, keep-out at the north-east corner, pins on
-the west, east and south edges) from run 7 of runs/table.rst.
+The picture is the routed wear revision (run 8 of runs/table.rst): seven SRAMs, the keep-out
+at the north-east corner, pins on the west, east and south edges. The base revision has the
+same outline, pins, keep-out, macros and grid (runs/layout.png).
 
-**The base revision is signed off.** One `make signoff NUM_CORES=8` from a fresh clone of commit
-`f624a00` with an empty build folder (run 7 of runs/table.rst, 42 minutes) rebuilt the layout from
-committed files and ended `SIGNOFF PASS pantin_cgp: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`, and the project's own checks (scan shift through all eight chains, the four-state
-reset check, the clock tree report and the floorplan check) passed (runs/10_clean_signoff.rst). Its
-figures equal those of run 6. The block is one flat level, so its flat timing is the level's own
-timing. The wear revision is in progress (eco/).
+The block comes in two revisions in one frozen outline. The **base** revision (the RTL
+frozen at commit `9b5f2b9`) goes into measurement-only vehicles. The **wear** revision adds
+the contact-wire wear measurement of the specification's late change: each candidate's
+width at half amplitude, scaled to millimetres at the triangulated height, averaged over
+the two views into bits 57:48 of the point word, with bit 58 set above a limit that the host
+programs (doc/specification.rst, section Wear revision). It is kept as a patch on the
+frozen base (eco/wear.patch) and laid out from the base's routed database, keeping its
+outline, pins, pin order, keep-out, macro placements and grid.
 
-Still open: the wear revision's sign-off, and the size, which is 2.3 times the planned 31,000
-cells (section Targets).
+**What is signed off.** The base: one `make signoff NUM_CORES=8` from a fresh clone of
+commit `f624a00` with an empty build folder (run 7, 42 minutes) ended `SIGNOFF PASS
+pantin_cgp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and the own
+checks passed (runs/10_clean_signoff.rst). The wear revision: its whole sign-off run
+(run 8, commit `8222beb`) passed 29 checks and failed `crossings` and `record` on settings,
+which were mended and then passed with `--only` (runs/11_wear_signoff.rst); every check
+that judges the layout passed. The release run of both, `make signoff
+SIGNOFF_FLAGS=--release`, is recorded in runs/12_release.rst when it has run.
 
-The RTL is frozen at commit `9b5f2b9`, and the outline at 2172.96 x 1678.32 um
-(3,646,922 um2) in flow/outline.mk (doc/specification.rst, section RTL freeze).
+**What is open.** The wear revision misses its area budget: 57.1% utilization of the free
+core area in the frozen outline against the specification's 55% (1,570,704 against
+1,513,366 um2 of cells with scan flops), in signoff/pending and doc/specification.rst,
+section Size of the wear revision. Both revisions are 2.3 to 2.5 times the planned cell
+counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for
+757 (base) and 866 (wear) of its compare points, all arithmetic or state fed by it
+(runs/10_clean_signoff.rst), and equivalence is proved with `scan_en` at 0 only. Mutants
+20, 27 and 92 of the base's draw and 20, 27, 92 and 108 of the wear's survive with written
+arguments (tb/README.rst, section Mutants).
+
+The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
+(doc/specification.rst, section RTL freeze).
 
 ## Targets
 
-Figures are from the sign-off run of run 7 (commit `f624a00`, runs/signoff.csv holds the same
-figures from run 6) unless another source is named.
+Base figures are from run 7 (commit `f624a00`), wear figures from run 8 (commit `8222beb`),
+unless another source is named. The block is one flat level, so its flat timing is the
+level's own timing.
 
-| Target (specification) | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.636 ns (func, slow) | sign-off `slack` |
-| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns (func, fast) | sign-off `slack` |
-| APB clock 50 MHz, scan shift 25 MHz | met | both modes pass at every corner | sign-off `slack` |
-| Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 cycles per line pair | bench run `workload` |
-| Latency, last pixel to first point | 112 cycles | 72 cycles | bench run `latency` |
-| Static IR drop per rail | 3% | 0.06% (0.74 mV) from TopMetal2 crossings at 100 um | sign-off `ir`, doc/integration.rst |
-| Power at the workload | | 23.4 mW (typical corner) | sign-off `power` |
-| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps (slow) | sign-off `clocks` |
-| DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Cells | about 31,000 | 70,700 logic cells (228%) | `make cells` |
-| Utilization at the floorplan, base netlist | 50% | 50.1% | build/flow/outline.txt |
-| Outline, about 1.3 to 1 | | die 2172.96 x 1678.32 um, 3.647 mm2 | sign-off `placement` |
-| Keep-out 140 x 140 um, north-east | no cells, no routing | placement and routing blockages | `make check-floorplan` |
-| Scan, eight chains balanced within 10% | 10% | 1,546 to 1,547 flops (0.1%) | `make scan-shift` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Target (specification) | Limit | Base | Wear | Where |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.636 ns | +0.508 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.023 ns | sign-off `slack` |
+| APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | sign-off `slack` |
+| Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | bench run `workload` |
+| Latency, last pixel to first point | 112 cycles | 72 | 76 | bench run `latency` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.07% (0.80 mV) | sign-off `ir`, doc/integration.rst |
+| Power at the workload (typical) | | 23.4 mW | 29.0 mW | sign-off `power` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.74 ns, 179 ps | sign-off `clocks` |
+| DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Cells | 31,000; 33,500 | 70,700 logic cells | 82,690 logic cells | `make cells`, `make wear-cells` |
+| Utilization at the floorplan | 50%; at most 55% | 50.0% | 57.1% (open) | `scripts/check_utilization.py` |
+| Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | sign-off `placement`, `frozen` |
+| Pins, pin order, keep-out, macros, grid | as the base | | equal | `make wear-match`, `make check-views` |
+| Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | `make check-floorplan` |
+| Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,717 to 1,718 | `make scan-shift` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.0% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
 
-The cell count is 2.3 times the planned 31,000 at the smallest accepted CANDIDATES. The
-count at N = 8, 10 and 12 was 70,872, 79,613 and 88,460. The matcher's score units and
-match tables, the two-lane ridge filters and the pair selector's list storage carry most
-of it (doc/specification.rst, section Size). The outline follows from that count by the
-utilization rule.
+The base's mutant figure is from `signoff run --only mutants` after the history race was
+added to the `registers` run (28 of 30); run 7 had 27 of 30. The cell count is 2.3 times the
+planned 31,000 at the smallest accepted CANDIDATES. The count at N = 8, 10 and 12 was
+70,872, 79,613 and 88,460. The matcher's score units and match tables, the two-lane ridge
+filters and the pair selector's list storage carry most of it (doc/specification.rst,
+section Size). The outline follows from that count by the utilization rule.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the model's own tests, sign-off's
-function group on the RTL (lock, design, bench, coverage and mutants; the locked goals need the layout and are judged by `make signoff`),
-the flow through global placement with the floorplan checks, the equivalence of that
-netlist with the RTL, `signoff run --early` on the placed DEF, the synthesized cell count,
-the four-state reset check and the scan shift simulation.
+The test command is `make ci`, which `.ci/run` calls: the model's own tests, the tests of
+the floorplan and revision checks, sign-off's function group on the base RTL (lock, design,
+bench, coverage and mutants; the locked goals need the layout and are judged by `make
+signoff`), the flow through global placement with the floorplan checks, the equivalence of
+that netlist with the RTL, `signoff run --early` on the placed DEF, the synthesized cell
+count, the four-state reset check, the scan shift simulation, and the wear revision's
+patch applied with its lock, design and bench checks.
 
 | Target | Result |
 |---|---|
-| `make synth` | synthesized netlist under build/flow/synth/ |
-| `make floorplan`, `make global-place`, `make place` | databases and DEFs under build/flow/ |
-| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
-| `make equivalence` | the last flow netlist proved equal to the RTL |
-| `make early` | sign-off's constraint checks on the placed DEF |
-| `make bench` | the eight testbench runs in Verilator |
-| `make function` | sign-off's function group |
-| `make signoff` | every result from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the base, stage by stage, under build/flow/ |
+| `make wear-src`, `make wear-synth`, `make wear-place` ... `make wear-finish` | the wear revision under build/wear/, laid out in the base's frame |
+| `make check-floorplan`, `make wear-utilization`, `make wear-match` | utilization, keep-out, pins, macros and grid checks |
+| `make equivalence`, `make early` | the last flow netlist proved equal to the RTL; sign-off's constraint checks on the placed DEF |
+| `make bench`, `make wear-bench` | the testbench runs of each revision in Verilator |
+| `make function`, `make wear-function` | sign-off's function group of each revision |
+| `make signoff` | both revisions from a clean checkout to GDS, both whole sign-off runs, the own checks on both, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make views`, `make check-views` | hand-off views of both revisions under build/views/, and their comparison (doc/integration.rst) |
 | `make scan-shift`, `make xprop`, `make clock-tree` | the project's own checks (checks/README.rst) |
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis,
@@ -94,7 +117,8 @@ OpenROAD, Yosys, Verilator, KLayout, the IHP SG13G2 PDK, and Python 3 with pytes
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | floorplan, power grid, pin, scan and check scripts, flow settings |
 | checks/ | own checks: scan shift, four-state reset, clock tree |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specification, interface, design review |
+| eco/ | the wear revision: its patch, design file, frame and flow settings |
+| signoff/ | sign-off configurations of both revisions, locked limits, pending items |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the layout picture |
 | tools/ | everything that names the team's tools |
