@@ -18,6 +18,8 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 6    c7f5280, skew bound     GDS              +0.636    0        +0.076    1          0       2,151,550       ``09_first_signoff.rst``
 7    f624a00, clean clone    GDS              +0.636    0        +0.076    1          0       2,151,550       ``10_clean_signoff.rst``
 8    8222beb, wear revision  GDS              +0.508    0        +0.023    4          0       2,354,083       ``11_wear_signoff.rst``
+9    1ffe61c, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``12_release.rst``
+10   1ffe61c, wear release   GDS              +0.508    0        +0.023    4          0       2,354,083       ``12_release.rst``
 ===  ======================  ===============  ========  =======  ========  =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -29,4 +31,5 @@ A whole sign-off run on run 5 was stopped after 13 minutes, because its inputs w
 the skew bound was added. Run 6 is the same layout as the trial ``skew150`` of record 06, rebuilt from
 the committed RTL. Run 7 is one ``make signoff`` from a fresh clone with an empty build folder; its
 figures equal run 6's. Run 8 is the wear revision, laid out in run 7's frame, with the figures of its
-whole sign-off run.
+whole sign-off run. Runs 9 and 10 are the release: one ``make signoff SIGNOFF_FLAGS=--release`` from
+a fresh clone, which rebuilt both revisions with the figures of runs 7 and 8.

@@ -11,7 +11,7 @@ single-port SRAMs.
 
 ![Routed layout of the wear revision](runs/layout_wear.png)
 
-The picture is the routed wear revision (run 8 of runs/table.rst): seven SRAMs, the keep-out
+The picture is the routed wear revision (run 8 of runs/table.rst, the layout of run 10): seven SRAMs, the keep-out
 at the north-east corner, pins on the west, east and south edges. The base revision has the
 same outline, pins, keep-out, macros and grid (runs/layout.png).
 
@@ -24,14 +24,16 @@ programs (doc/specification.rst, section Wear revision). It is kept as a patch o
 frozen base (eco/wear.patch) and laid out from the base's routed database, keeping its
 outline, pins, pin order, keep-out, macro placements and grid.
 
-**What is signed off.** The base: one `make signoff NUM_CORES=8` from a fresh clone of
-commit `f624a00` with an empty build folder (run 7, 42 minutes) ended `SIGNOFF PASS
-pantin_cgp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and the own
-checks passed (runs/10_clean_signoff.rst). The wear revision: its whole sign-off run
-(run 8, commit `8222beb`) passed 29 checks and failed `crossings` and `record` on settings,
-which were mended and then passed with `--only` (runs/11_wear_signoff.rst); every check
-that judges the layout passed. The release run of both, `make signoff
-SIGNOFF_FLAGS=--release`, is recorded in runs/12_release.rst when it has run.
+**What is signed off.** Release 1.0 is this commit. Its figures come from one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `1ffe61c`, which differs
+from this commit only in documents and run records (runs 9 and 10, 56 minutes,
+runs/12_release.rst). It ended `SIGNOFF PASS pantin_cgp: 30 passed` for the base and
+`SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, both with the release bars;
+the wear revision's `frozen` check held its ports, pins, pin order and outline to the base's
+database. The own checks passed on both (scan shift through all eight chains, the four-state
+reset check, the clock tree report, the floorplan check, the layout comparison of the wear
+revision with the base, and the comparison of their views), but for the wear revision's
+utilization.
 
 **What is open.** The wear revision misses its area budget: 57.1% utilization of the free
 core area in the frozen outline against the specification's 55% (1,570,704 against
@@ -40,17 +42,18 @@ section Size of the wear revision. Both revisions are 2.3 to 2.5 times the plann
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for
 757 (base) and 866 (wear) of its compare points, all arithmetic or state fed by it
 (runs/10_clean_signoff.rst), and equivalence is proved with `scan_en` at 0 only. Mutants
-20, 27 and 92 of the base's draw and 20, 27, 92 and 108 of the wear's survive with written
-arguments (tb/README.rst, section Mutants).
+20, 26 and 92 of the base's draw and 20, 27, 92 and 109 of the wear's survive with written
+arguments (tb/README.rst, section Mutants). The wear revision's hold slack at the fast
+corner is +0.023 ns, the smallest margin of the release.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 (doc/specification.rst, section RTL freeze).
 
 ## Targets
 
-Base figures are from run 7 (commit `f624a00`), wear figures from run 8 (commit `8222beb`),
-unless another source is named. The block is one flat level, so its flat timing is the
-level's own timing.
+Figures are from the release run of commit `1ffe61c` (runs 9 and 10 of runs/table.rst), unless
+another source is named. They equal those of runs 7 and 8 but for the mutants. The block is one
+flat level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Where |
 |---|---|---|---|---|
@@ -70,10 +73,9 @@ level's own timing.
 | Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | `make check-floorplan` |
 | Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,717 to 1,718 | `make scan-shift` |
 | Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.0% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
-The base's mutant figure is from `signoff run --only mutants` after the history race was
-added to the `registers` run (28 of 30); run 7 had 27 of 30. The cell count is 2.3 times the
+The cell count is 2.3 times the
 planned 31,000 at the smallest accepted CANDIDATES. The count at N = 8, 10 and 12 was
 70,872, 79,613 and 88,460. The matcher's score units and match tables, the two-lane ridge
 filters and the pair selector's list storage carry most of it (doc/specification.rst,
