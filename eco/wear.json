@@ -72,7 +72,9 @@
       "+test=queue +cases=build/wear/src/tests/cases",
       "+test=registers +cases=build/wear/src/tests/cases",
       "+test=wear +cases=build/wear/src/tests/cases",
-      "+test=wear_limit +cases=build/wear/src/tests/cases"
+      "+test=wear_limit +cases=build/wear/src/tests/cases",
+      "+test=wear_widths +cases=build/wear/src/tests/cases",
+      "+test=matcher_ties +cases=build/wear/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,7 +23,7 @@ WEAR_SIGNOFF_OUT ?= build/so_wear
 # sources: a copy of the base's RTL, model and testbench with the patch applied, and its own cases
 $(WEAR_STAMPS)/src.sum: FORCE
 	@mkdir -p $(WEAR_STAMPS)
-	$(call stamp,eco/wear.patch eco/wear_test.patch $(RTL) $(wildcard model/*.py) $(wildcard tb/*))
+	$(call stamp,eco/wear.patch eco/wear_test.patch eco/wear_cases.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*))
 
 wear-src: $(WEAR_SRC)/.patched
 $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
@@ -32,7 +32,9 @@ $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
 	cp -r rtl model tb $(WEAR_SRC)/
 	patch -s -p1 -d $(WEAR_SRC) < eco/wear.patch
 	patch -s -p1 -d $(WEAR_SRC) < eco/wear_test.patch
+	cp eco/wear_cases.py $(WEAR_SRC)/tb/
 	cd $(WEAR_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
+	cd $(WEAR_SRC) && $(PYTHON) tb/wear_cases.py > wear_cases.log
 	touch $@
 
 wear-bench: $(WEAR_SRC)/.patched
