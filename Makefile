@@ -29,7 +29,7 @@ FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcar
 .DEFAULT_GOAL := all
 include eco/wear.mk
 
-.PHONY: revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+.PHONY: layout-growth revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
@@ -129,6 +129,10 @@ check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) \
 	    --config flow/config.mk --pin-order flow/pin_order.cfg --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+# cell area that layout adds to the netlist, by kind of cell
+layout-growth: $(FINAL_GDS)
+	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(NETLIST) --layout $(RESULTS)/6_final.v
 
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def

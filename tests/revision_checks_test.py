@@ -2,7 +2,8 @@
 """The revision checks pass a layout and views equal to the base's, and fail them with one pin moved, one
 macro shifted or one grid strap cut; the utilization check fails above its limit. The abstract check passes
 the abstract that flow/handoff/abstract_lef.py makes, and fails a bloated one, an obstruction in the keep-out
-and a TopMetal1 obstruction over a supply pin."""
+and a TopMetal1 obstruction over a supply pin. The layout growth report counts a hold buffer and stops on an
+unknown cell."""
 import os
 import subprocess
 import sys
@@ -249,6 +250,16 @@ def main():
                        "--outline", "flow/outline.mk"]
         expect(run(*utilization, "--limit", "55"), False, "utilization of 24,000 scan flops")
         expect(run(*utilization, "--limit", "90"), True, "the same netlist against 90%")
+
+        # layout growth: a hold buffer and a resized gate are counted, an unknown cell stops the report
+        synthesized = write("synth.v", "module pantin_cgp ();\n  sg13g2_inv_1 _01_ (\n  );\n"
+                            "  sg13g2_dfrbp_1 flop (\n  );\nendmodule\n")
+        laid_out = write("layout.v", "module pantin_cgp ();\n  sg13g2_inv_4 _01_ (\n  );\n"
+                         "  sg13g2_sdfrbp_1 flop (\n  );\n  sg13g2_dlygate4sd3_1 hold12 (\n  );\nendmodule\n")
+        growth = ["scripts/layout_growth.py", "--liberty", LIBERTY, "--synth", synthesized]
+        expect(run(*growth, "--layout", laid_out), True, "layout growth of one hold buffer", says="added: hold repair")
+        unknown = write("unknown.v", "module pantin_cgp ();\n  sg13g2_none_1 hold12 (\n  );\nendmodule\n")
+        expect(run(*growth, "--layout", unknown), False, "layout growth with an unknown cell")
 
 
 if __name__ == "__main__":
