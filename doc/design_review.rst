@@ -209,7 +209,7 @@ are covered by existing runs.
      - gap
      - Peaks at p and p + 2 (R = 20, 100, 40, 200, 60) need four divisions with four operand pairs, and a rising series with a peak in every slot from 2 to 2045 needs 4,088 divisions in 2,044 cycles. The plan's reason (an edge at j = 1 or 2 beside the valley) is wrong in detail: across a flat top the far peak's edge can lie at j = 3 (width 48) or j = 4 (width 63)
      - The argument now rests on the division count of the rising series. Two searches and two dividers stay
-     - model tests of the width rule; the flat-top pairs and the full-line series are not in the bench, which is locked for this pass
+     - model tests of the width rule; bench ``wear_widths`` (flat-top pairs and lines with a peak in every slot, added beside the locked bench for release 1.2)
    * - P2
      - gap
      - A queue that keeps H - o and i - o with each list entry and divides only for the final list drops no width, so "a queue would drop widths" is not the reason
@@ -264,4 +264,64 @@ are covered by existing runs.
      - gap
      - The plan recovers about 6,600 um2 of a 57,300 um2 miss and does not say so
      - The specification's Size section gives the figures of this pass and the item stays open
+     - ``make wear-utilization``
+
+Matcher fold
+------------
+
+The plan of the fourth area pass (score units shared by F rows of the matcher) was reviewed
+before its RTL was written, by a reviewer who had only the requirements, doc/specification.rst
+and the plan. The cases were worked by hand at N = 8 with F = 2, and with F = 3 where the
+result differs. The review ran no RTL, model or simulation. It confirmed that ties, full
+and empty lists, a pair admitted as the previous pair's points leave, a dropped pair, the
+track snapshot, a reset in mid-pass and the busy time hold with the fold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - fault
+     - The plan rounded the messenger feed up to a multiple of F from the contact feed. At F = 3 and N = 9 that adds a cycle and gives 113 cycles of latency, over the limit, where the plan's table allowed N = 9
+     - No rounding. A score unit takes the row whose column slot holds a valid candidate, so the phase needs no alignment between the streams. In every unit the last contact cell enters N + 3 - F cycles before the first messenger cell
+     - bench ``latency`` (90 cycles at F = 2), ``matcher_ties`` back to back
+   * - F2
+     - remark
+     - At F = 4 the rounding gave 120 cycles, not the plan's 118
+     - Without rounding the latency is 118, which synthesis refuses (F3)
+     - bench ``latency`` at F = 4 in a scratch copy: 118 cycles, BENCH FAIL
+   * - F3
+     - gap
+     - F = 2 limits N to 11, where the base allowed 18 on latency alone
+     - The specification gives the largest N for each fold, and synthesis stops with an error for a fold and N whose latency exceeds 112 cycles
+     - synthesis of the revision at F = 4 stops with the error
+   * - F4
+     - gap
+     - The figures that verification reads change: first matcher result at 54 cycles, latency 90, busy time 56 cycles plus pairs, and a column enters every F cycles
+     - The wear revision's matcher times are in the specification's section Matcher fold, and the base's table is kept for the base. The reference model has no cycle timing, so its results do not change
+     - bench ``latency`` and ``matcher_ties`` (``FIGURE latency_cycles``)
+   * - F5
+     - gap
+     - With the rounding, the messenger feed and the contact decision fall in one cycle at F = 3 and N = 8
+     - Without rounding the decision comes two cycles after the messenger feed for every F and N
+     - every run with a contact chain of two or more pairs (``geometry``, ``queue``, ``wear``, ``matcher_ties`` restart the messenger stream)
+   * - F6
+     - remark
+     - The busy time left out the rounding and the restart after a contact chain of two or more pairs
+     - Stated with the restart term; at most about 66 cycles at F = 2, against 2,048
+     - bench ``workload`` (line rate 2,048 cycles)
+   * - F7
+     - remark
+     - After a flush the phase selects a row whose column slot still holds a speculative column, which must not be scored
+     - The first stage takes its valid from the column slots, which the flush clears, so a stale column is never selected
+     - runs that restart the messenger stream (F5)
+   * - F8
+     - remark
+     - A score unit is about 28,000 um2, so four units save about 106,000 um2, more than the plan's 100,000
+     - The floorplan count gave 1,436,279 um2 (52.20%)
      - ``make wear-utilization``

@@ -322,7 +322,9 @@ total                                                      4N + 40
 
 At N = 8 this is 72 cycles, which the testbench's ``latency`` run measures, against the
 limit of 112. The limit would allow N up to 18 on latency alone. The matcher is busy for
-about 4N + 10 cycles plus one per pair, far inside the 2,048-cycle line.
+about 4N + 10 cycles plus one per pair, far inside the 2,048-cycle line. The wear revision
+shares each score unit between two rows, which changes these figures (section Matcher
+fold).
 
 Size
 ----
@@ -571,6 +573,46 @@ The budget of 9.7% more cell area is about 134,000 um2, or about 2,100 scan flop
 path through triangulation and the limit set) gives about 1,900 flops, so the
 arithmetic must stay small and the flops few; the wear netlist's trial synthesis is
 compared with the budget before layout (section Size of the wear revision).
+
+Matcher fold
+~~~~~~~~~~~~
+
+The wear revision shares each score unit of the matcher between F rows, F being
+``MATCHER_FOLD`` in ``rtl/cgp_pkg.sv`` of the patched sources (F = 2). There are
+ceil(N / F) score units, and unit k serves rows kF to kF + F - 1. Camera 1's candidates
+enter row 0 every F cycles and still move down one row a cycle, so cell (i, j) is worked
+F j + i cycles after its pass starts, and the rows of one unit are never worked in the
+same cycle. A unit takes the one row whose column slot holds a valid candidate, and that
+row's valid bit travels with the cell through the four stages, so only that row's
+alignment step is clocked. A flush clears the column slots, so a speculative column is
+never taken after a restart. The rows, match tables, chain, sort and result path are
+those of the base, and the words are the same bit for bit.
+
+With SWEEP = F (N - 1) + N - 1, the events of a line pair fall at these cycles after
+admission:
+
+======================================  =================  ==============
+Event                                   Cycle              F = 2, N = 8
+======================================  =================  ==============
+contact feed                            2                  2
+layer switch of the sorted snapshot     SWEEP + 3          24
+messenger feed                          SWEEP + 5          26
+contact decision                        SWEEP + 7          28
+messenger decision                      2 SWEEP + 10       52
+first word, messenger pairs only        2 SWEEP + 12       54
+======================================  =================  ==============
+
+F = 1 gives the base's schedule. The messenger stream starts two cycles before the contact
+decision for every F and N, and a contact chain of two or more pairs restarts it at the
+messenger feed. The revision's latency is 2 (F + 1)(N - 1) + 48 cycles, 90 at N = 8, which
+the ``latency`` run measures. The largest N within 112 cycles is 17 at F = 1, 11 at F = 2 and
+9 at F = 3. Synthesis stops with an error for a fold and N beyond the limit (F = 4 at N = 8
+gives 118). The matcher is busy 2 SWEEP + 12 cycles plus one a pair, 56 plus pairs at N = 8,
+and a few cycles more after a restart, against the 2,048-cycle line.
+
+F = 2 was chosen because it brings the revision to 52.2% with 22 cycles of latency to
+spare. F = 3 saves about 24,000 um2 more by trial synthesis but leaves 8 cycles and allows
+N up to 9 only.
 
 Size of the wear revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,10 +15,11 @@ WEAR_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 WEAR_FINAL_DEF := $(WEAR_RESULTS)/6_final.def
 WEAR_FINAL_GDS := $(WEAR_RESULTS)/6_final.gds
 WEAR_CONFIG   ?= signoff/pantin_cgp_wear.toml
+WEAR_CTS_FILES := eco/wear_config.mk eco/post_cts.tcl
 WEAR_SIGNOFF_OUT ?= build/so_wear
 
 .PHONY: wear-src wear-synth wear-cells wear-utilization wear-floorplan wear-place wear-cts wear-route wear-finish \
-        wear-bench wear-function wear-early wear-match wear-signoff wear-picture
+        wear-bench wear-function wear-early wear-match wear-signoff wear-picture wear-layout-growth
 
 # sources: a copy of the base's RTL, model and testbench with the patch applied, and its own cases
 $(WEAR_STAMPS)/src.sum: FORCE
@@ -67,7 +68,7 @@ $(WEAR_STAMPS)/floorplan.sum: $(WEAR_NETLIST) $(WEAR_FRAME) FORCE
 
 wear-floorplan: $(WEAR)/floorplan.def
 $(WEAR)/floorplan.def: $(WEAR_STAMPS)/floorplan.sum
-	rm -rf $(WEAR_WORK)
+	rm -rf $(WEAR_WORK) $(WEAR_STAMPS)/cts.sum $(WEAR_STAMPS)/route.sum
 	mkdir -p $(WEAR_RESULTS)
 	cp $(WEAR_NETLIST) $(WEAR_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(WEAR_RESULTS)/1_2_yosys.sdc
@@ -91,7 +92,7 @@ $(WEAR)/placed.def: $(WEAR)/floorplan.def
 
 $(WEAR_STAMPS)/cts.sum: $(WEAR)/placed.def FORCE
 	@mkdir -p $(WEAR_STAMPS)
-	$(call stamp,$(WEAR)/placed.def $(CTS_FILES))
+	$(call stamp,$(WEAR)/placed.def $(CTS_FILES) $(WEAR_CTS_FILES))
 
 wear-cts: $(WEAR)/cts.def
 $(WEAR)/cts.def: $(WEAR_STAMPS)/cts.sum
@@ -121,6 +122,9 @@ wear-function: $(WEAR_SRC)/.patched
 
 wear-early: $(WEAR)/placed.def
 	signoff run $(WEAR_CONFIG) --early $(WEAR)/placed.def
+
+wear-layout-growth: $(WEAR_FINAL_GDS)
+	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(WEAR_NETLIST) --layout $(WEAR_RESULTS)/6_final.v
 
 wear-picture: $(WEAR_FINAL_GDS)
 	DEF=$(WEAR_FINAL_DEF) IMAGE=$(WEAR)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \

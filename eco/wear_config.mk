@@ -8,6 +8,7 @@ export CORE_AREA =
 export FLOORPLAN_DEF = $(BASE_FRAME)
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/eco/floorplan.tcl
 
-# the SRAM data inputs ended at +0.05 ns in the flow and +0.023 ns at sign-off (history1 write data,
-# release 1.0), so the wear revision repairs hold with a wider margin than the base
-export HOLD_SLACK_MARGIN = 0.15
+# hold repair keeps the base's margin, and the SRAM inputs get 0.1 ns more (eco/post_cts.tcl). Sign-off read
+# them at +0.023 ns with the base's margin (release 1.0) and at +0.057 ns with 0.15 ns on every endpoint (fourth pass, first layout), which
+# also doubled the hold buffers, mostly on scan shift and list copy paths
+export POST_CTS_TCL = $(PROJECT_ROOT)/eco/post_cts.tcl
