@@ -369,6 +369,13 @@ and hist0, camera 1's between thr1 and hist1, the point stream on the east edge 
 the keep-out, and the APB, IMU, test, clock and reset pins on the south edge with ``clk``
 at the centre of the group.
 
+Layout adds the clock tree, the scan enable's buffer tree, hold and timing repair, port
+buffers and tie cells to the netlist. The base's cells grew by 7.0% from the floorplan to
+the routed layout (1,388,891 to 1,485,549 um2, 50.5% to 54.0% of the free area). The
+floorplan check holds the placed share (every cell of the routed layout but fill, over the
+same free area) to 58.8%, which is the 55% of the rule grown by that 7.0%. A revision at
+the limit of the rule passes it only if its layout grows no faster than the base's.
+
 The grid is the Metal1 rails, TopMetal1 straps at a 75.6 um pitch that are also the
 block's supply pins, and Metal5 straps over each SRAM's VDD!, VDDARRAY! and VSS! pins.
 The rails join the TopMetal1 straps by via stacks at every crossing. Core Metal5 straps

@@ -12,6 +12,8 @@ MACROS = {
 }
 SIDES = {"west": ("cam0_", "cam1_"), "east": ("pts_",)}
 UTILIZATION_LIMIT = 55.0
+# the netlist's limit with the growth that the base's layout showed, 7.0% (doc/specification.rst, Floorplan)
+PLACED_LIMIT = 58.8
 BALANCE = 0.10
 PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
@@ -243,9 +245,9 @@ def main():
             continue
         stage = design if path == args.placed else read_def(path)
         cells, free, share = utilization(stage, sizes, halo, keepout)
-        check(share <= UTILIZATION_LIMIT,
-              f"utilization at {label}: {cells:.0f} um2 of cells over {free:.0f} um2 free is {share:.1f}%"
-              + (f" (limit {UTILIZATION_LIMIT:.0f}%)" if label == "floorplan" else ""))
+        limit = PLACED_LIMIT if label == "placed" else UTILIZATION_LIMIT
+        check(share <= limit,
+              f"utilization at {label}: {cells:.0f} um2 of cells over {free:.0f} um2 free is {share:.1f}% (limit {limit:g}%)")
         if label == "placed":
             continue
         width, height = die[2] - die[0], die[3] - die[1]

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""The floorplan check passes a small DEF laid out by the rules and fails it with one macro turned or one pin moved."""
+"""The floorplan check passes a small DEF laid out by the rules and fails it with one macro turned, one pin moved
+or placed cells over the placed limit."""
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -13,9 +15,10 @@ MASTERS = {"cal": "RM_IHPSG13_1P_512x64_c2_bm_bist", "hist": "RM_IHPSG13_1P_512x
            "thr": "RM_IHPSG13_1P_256x16_c2_bm_bist"}
 DIE = (1660800, 1285200)
 CORE = (10080, 11340, 1650720, 1273860)
+FLOP = "sg13g2_sdfrbp_2"
 
 
-def write_def(path, turned=None, moved=None):
+def write_def(path, turned=None, moved=None, cells=0):
     x0, y0, x1, y1 = CORE
     middle = (y0 + y1) // 2
     cal_x = DIE[0] - 140000 - 20000 - SIZES["cal"][0]
@@ -40,11 +43,13 @@ def write_def(path, turned=None, moved=None):
         out.write(f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;\n")
         out.write(f"ROW ROW_0 CoreSite {x0} {y0} N DO {(x1 - x0) // 480} BY 1 STEP 480 0 ;\n")
         out.write(f"ROW ROW_1 CoreSite {x0} {y0 + (rows - 1) * 3780} N DO {(x1 - x0) // 480} BY 1 STEP 480 0 ;\n")
-        out.write(f"COMPONENTS {len(macros)} ;\n")
+        out.write(f"COMPONENTS {len(macros) + cells} ;\n")
         for name, (kind, x, y, orient) in macros.items():
             if name == turned:
                 orient = "N" if orient == "FS" else "FS"
             out.write(f"- u_{name}.u_macro {MASTERS[kind]} + FIXED ( {x} {y} ) {orient} ;\n")
+        for index in range(cells):
+            out.write(f"- cell{index} {FLOP} + PLACED ( {x0 + 700000} {y0} ) N ;\n")
         out.write("END COMPONENTS\n")
         out.write(f"PINS {len(pins)} ;\n")
         for name, (layer, x, y) in pins.items():
@@ -77,6 +82,16 @@ def main():
     ]
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
+        # placed cells just under and just over the placed limit
+        path = os.path.join(folder, "empty.def")
+        write_def(path)
+        free = float(re.search(r"over (\d+) um2 free", check(path)[1]).group(1))
+        lef = open(os.path.join(PLATFORM, "sg13g2_stdcell.lef")).read()
+        width, height = map(float, re.search(rf"MACRO {FLOP}\b.*?SIZE ([\d.]+) BY ([\d.]+)", lef, re.S).groups())
+        for share, expected in ((58.6, 0), (59.0, 1)):
+            count = int(share / 100 * free / (width * height))
+            cases.append((f"placed cells at {share}%", {"cells": count}, expected,
+                          None if expected == 0 else "FAIL  utilization at placed"))
         for label, change, expected, message in cases:
             path = os.path.join(folder, "case.def")
             write_def(path, **change)
