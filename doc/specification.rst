@@ -617,16 +617,28 @@ the ``latency`` run measures. The largest N within 112 cycles is 17 at F = 1, 11
 gives 118). The matcher is busy 2 SWEEP + 12 cycles plus one a pair, 56 plus pairs at N = 8,
 and a few cycles more after a restart, against the 2,048-cycle line.
 
-F = 2 was chosen because it brings the revision to 52.2% with 22 cycles of latency to
-spare. F = 3 saves about 24,000 um2 more by trial synthesis but leaves 8 cycles and allows
-N up to 9 only.
+Trial synthesis of the revision with each module kept gave, for each fold at N = 8:
+
+====  ===================  ===============  ===============  ==========  =======
+F     Score units (um2)    Matcher (um2)    All units (um2)  Registers   Latency
+====  ===================  ===============  ===============  ==========  =======
+1     228,885              457,474          1,561,732        13,755      76
+2     117,586              336,465          1,437,839        13,055      90
+3     90,757               311,048          1,413,541        12,881      104
+4     synthesis stops                                                    118
+====  ===================  ===============  ===============  ==========  =======
+
+The matcher counts its score units, rows, control and sort. At F = 1 the shared first
+stage costs 8,700 um2 over release 1.1's matcher. F = 2 was chosen because it brings the
+revision to 52.2% (1,436,279 um2 by ``make wear-utilization``) with 22 cycles of latency to
+spare. F = 3 would save about 24,000 um2 more but leave 8 cycles and allow N up to 9 only.
 
 Size of the wear revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The wear revision must fit 55% of the free core area of the frozen outline (1,513,366 um2
-of cells with scan flops, ``make wear-utilization``). It misses this, and the item is open.
-Three passes were made on the RTL:
+of cells with scan flops, ``make wear-utilization``). Four passes were made on the RTL, and
+the fourth meets the limit:
 
 =========  ===============  ===========  ================================================
 Pass       Cell area (um2)  Utilization  Change
@@ -636,48 +648,65 @@ second     1,570,704        57.08%       operands saturated to 8 x 8 and 16 x 16
                                          (release 1.0, 82,690 logic cells)
 third      1,551,455        56.38%       edge samples picked by window position in the
                                          peak detector, narrower wear arithmetic in
-                                         triangulation
+                                         triangulation (release 1.1)
+fourth     1,436,279        52.20%       two matcher rows share each score unit
+                                         (section Matcher fold, release 1.2)
 =========  ===============  ===========  ================================================
 
 The floorplan check counts the cells of the layout after the floorplan and read 57.5% for
-the second pass and 56.4% for the third (runs 10 and 13 of runs/table.rst). By trial synthesis with each module kept (``make
-wear-unit-area``), the third pass changed the units as follows:
+the second pass, 56.4% for the third and 52.3% for the fourth (runs 10, 13 and 14 of
+runs/table.rst). By trial synthesis with each module kept (``make wear-unit-area``):
 
-===================  ============  ============  ============
-Unit                 Base (um2)    Second pass   Third pass
-===================  ============  ============  ============
-peak detectors (2)   173,997       293,969       288,339
-triangulation        128,881       176,046       166,141
-pair selector        123,764       150,812       150,630
-all units            1,378,086     1,572,257     1,552,992
-===================  ============  ============  ============
+=======================  ============  ============  ============  =========
+Unit                     Base (um2)    Third pass    Fourth pass   Registers
+=======================  ============  ============  ============  =========
+peak detectors (2)       173,997       288,339       288,133       2,644
+triangulation            128,881       166,141       165,718       1,760
+pair selector            123,764       150,630       150,765       2,115
+ridge filters (2)        153,125       148,110       148,479       704
+matcher score units      225,996       223,988       117,586       732
+matcher rows             124,848       124,549       116,894       1,359
+matcher control, chain   54,885        56,714        55,082        433
+matcher sort             46,769        46,263        46,903        293
+rotation                 71,719        73,561        73,855        430
+roll filter              56,366        56,050        55,682        332
+track table              46,103        46,120        45,616        456
+slope units (2)          42,788        42,972        43,254        422
+register file            39,934        40,790        41,065        425
+history rings (2)        31,645        31,340        31,660        316
+output queue             25,179        25,153        25,209        311
+line receivers (2)       14,717        14,621        14,655        166
+APB bridge               10,778        10,935        10,951        125
+top, clock gates, syncs  6,594         6,716         6,330         32
+all units                1,378,086     1,552,992     1,437,839     13,055
+=======================  ============  ============  ============  =========
 
-In triangulation the flag of a ridge wider than the window rides in U as the value 1, which
-no pair can form, the division by three moved to the point stage as a bit-serial divider,
-and one factor of the wear product is 15 bits wide, because two top bits together give a
-saturated product. In the peak detector the first stop of each side selects its two edge
-samples straight from the window, where it selected them from copies already chosen by the
-crest's lane.
+Registers are those of the fourth pass (12,372 in the base, 13,734 in the third pass).
+The matcher rows hold the match tables, 64 entries of 15 bits (960 flip-flops, about
+61,000 um2 with scan). The matcher had time to spare, so its score units were shared.
+The other units with slack in their schedule (triangulation, rotation, the roll filter)
+were not folded, because the matcher alone reached the limit with margin.
 
-What remains is mostly storage. The revision adds about 1,360 flip-flops, about 85,000 um2
-with scan. The peak detector keeps a left and a right search with a divider each, because
-a line can hold a peak in every slot (a rising series of alternating responses), and each
-such peak needs a division on both sides, so one divider would have to give 4,088
-divisions in 2,044 cycles. Running both searches at the test would add about 144
-flip-flops for the left samples, against the 36 that hold the left results now, and
-dividing only for the final list would keep H - o and i - o with each entry (about 256
-flip-flops per detector) and add N cycles of latency, 124 cycles at N = 16 against the limit
-of 112. The pair selector holds a list's widths beside its positions in the same three
-places per camera (the oldest and newest held lists and the admitted pair), because a list
-can wait there while the matcher works on the pair before it. A shared store with an index
-per candidate would need as many live entries. In triangulation U needs its full 16 bits
-from the capture stage to the height, and the product of height and U cannot be cut below
-16 x 15 bits without changing a floor. Smaller exact changes in the peak detector (stops
-found over window positions, nine compares a side, an 8-bit left result) are worth a few
-hundred um2 each and were not made. Synthesis at twice the period gave the peak detector
-only 5,300 um2 less, so a wider timing margin does not recover the area either. The
-function is not cut to meet the budget.
+The wear logic itself would not shrink much further. The peak detector keeps a left and a
+right search with a divider each, because a line can hold a peak in every slot (a rising
+series of alternating responses), and each such peak needs a division on both sides, so
+one divider would have to give 4,088 divisions in 2,044 cycles. The pair selector holds a
+list's widths beside its positions in the same three places per camera, because a list
+can wait there while the matcher works on the pair before it. In triangulation U needs its
+full 16 bits, and the product of height and U cannot be cut below 16 x 15 bits without
+changing a floor. Smaller exact changes in the peak detector were not made.
 
-The wear revision adds four cycles of latency in the peak detector's lookahead, so the
-testbench's ``latency`` run gives 76 cycles against the limit of 112, and the line rate
+Layout grows the cells from 1,438,309 um2 at the floorplan to 1,552,840 um2 routed, 8.0%,
+so the placed share is 56.4% against the limit of 58.8% (section Floorplan). By
+``make wear-layout-growth`` the clock tree adds 46,498 um2 (3,873 cells), setup repair
+67,922 um2 of buffers where synthesis's 47,869 um2 were removed (2,128 of the buffers
+form the scan enable's tree), remapped gates 11,691 um2, electrical repair 12,919 um2,
+hold repair 17,377 um2 (1,416 cells) and tie cells 6,924 um2. Release 1.1 repaired hold
+with 0.15 ns on every endpoint and placed 2,572 hold cells (26,775 um2), most of them on
+scan shift and list copy paths whose hold was already met at the base's margin. The
+fourth pass keeps the base's 0.1 ns and gives only the SRAM inputs 0.1 ns more, which
+halved the hold cells. Release 1.1's routed layout had a placed share of 61.0%.
+
+The peak detector's lookahead adds four cycles of latency and the matcher fold 14, so the
+testbench's ``latency`` run gives 90 cycles against the limit of 112, and the line rate
 stays 2,048 cycles.

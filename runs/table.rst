@@ -23,6 +23,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 11   75d4ec8, wear pass 3    GDS              +0.516    0        +0.074    5          0       2,343,298       ``13_release_1_1.rst``
 12   e5280a8, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``13_release_1_1.rst``
 13   e5280a8, wear release   GDS              +0.516    0        +0.074    5          0       2,343,298       ``13_release_1_1.rst``
+14   f223548, wear pass 4    GDS              +0.537    0        +0.079    2          0       2,218,841       ``14_matcher_fold.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -41,3 +42,7 @@ whole sign-off run with ``--record`` that renewed the wear rows of runs/signoff.
 only ``crossings``, because scan chain 7 now ends on ``prdata[31]``. The entry was mended and the check
 passed alone. Runs 12 and 13 are release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` from a
 fresh clone of ``e5280a8``, whose base equals runs 7 and 9 and whose wear revision equals run 11.
+Run 14 is the wear revision after the fourth area pass (two matcher rows share each score unit, and
+hold repair with the base's margin and 0.1 ns more on the SRAM inputs), judged by a whole sign-off run
+with ``--record`` that renewed the wear rows of runs/signoff.csv. It failed only ``crossings``, because
+scan chain 7 now ends on ``prdata[24]``. The entry was mended and the check passed alone.
