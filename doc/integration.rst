@@ -115,13 +115,13 @@ The specification's static drop limit is 3% per rail, and the drops of the level
 block's own share, measured from the crossings at the workload's power, is small, and the
 top keeps the rest.
 
-Figures are from the release 1.1 sign-off runs, runs 12 (base) and 13 (wear) of runs/table.rst.
+Figures are from the release 1.2 sign-off runs, runs 15 (base) and 16 (wear) of runs/table.rst.
 
 ========== ============ ================= =================================
 Revision   Power        Drop in block     Left to the top of the 3% limit
 ========== ============ ================= =================================
 base       23.4 mW      0.74 mV (0.06%)   2.94%
-wear       28.5 mW      0.64 mV (0.05%)   2.95%
+wear       28.7 mW      0.66 mV (0.05%)   2.95%
 ========== ============ ================= =================================
 
 Clocks and resets
@@ -132,7 +132,7 @@ asynchronous at the pins and synchronized inside the block in assertion and rele
 each clock must run for at least three cycles while its reset is low. A reset of one
 domain alone is allowed at any time (doc/interface.rst, section Resets).
 
-Clock insertion from the pin to the registers, from the timing models of runs 12 and 13
+Clock insertion from the pin to the registers, from the timing models of runs 15 and 16
 (``min_clock_tree_path`` to ``max_clock_tree_path``, at an ideal input edge), in ns:
 
 ========= ======= ================ ================ ================
@@ -140,13 +140,13 @@ Revision  Clock   slow             typical          fast
 ========= ======= ================ ================ ================
 base      clk     1.481 to 1.677   0.938 to 1.060   0.634 to 0.719
 base      pclk    0.365 to 0.372   0.238 to 0.246   0.168 to 0.176
-wear      clk     1.574 to 1.721   1.008 to 1.115   0.686 to 0.786
-wear      pclk    0.282 to 0.291   0.184 to 0.191   0.131 to 0.138
+wear      clk     1.617 to 1.785   1.033 to 1.132   0.702 to 0.774
+wear      pclk    0.362 to 0.366   0.235 to 0.242   0.166 to 0.174
 ========= ======= ================ ================ ================
 
 The top level balances its own ``clk`` tree against these figures. The wear revision's
-``clk`` tree is up to about 90 ps longer at its shortest branch and its ``pclk`` tree about
-80 ps shorter, so a top built for the base must be checked again with the wear revision's
+``clk`` tree is about 140 ps longer at its shortest branch and its ``pclk`` tree within 5 ps
+of the base's, so a top built for the base must be checked again with the wear revision's
 models.
 
 Port timing
@@ -179,4 +179,4 @@ balanced within 10%. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the test
 ``clk`` and ``pclk`` in phase at 25 MHz and holds both resets inactive. The ``pclk`` flops
 end chain 7 behind a lockup latch (``sg13g2_dllrq_1``). The chains are stitched by place,
 so their order differs between the revisions; the base's chains hold 1,546 and 1,547 flops
-and the wear revision's 1,717 and 1,718.
+and the wear revision's 1,631 and 1,632.

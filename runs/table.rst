@@ -24,6 +24,8 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 12   e5280a8, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``13_release_1_1.rst``
 13   e5280a8, wear release   GDS              +0.516    0        +0.074    5          0       2,343,298       ``13_release_1_1.rst``
 14   f223548, wear pass 4    GDS              +0.537    0        +0.079    2          0       2,218,841       ``14_matcher_fold.rst``
+15   fe36fa2, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``15_release_1_2.rst``
+16   fe36fa2, wear release   GDS              +0.537    0        +0.079    2          0       2,218,841       ``15_release_1_2.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -46,3 +48,5 @@ Run 14 is the wear revision after the fourth area pass (two matcher rows share e
 hold repair with the base's margin and 0.1 ns more on the SRAM inputs), judged by a whole sign-off run
 with ``--record`` that renewed the wear rows of runs/signoff.csv. It failed only ``crossings``, because
 scan chain 7 now ends on ``prdata[24]``. The entry was mended and the check passed alone.
+Runs 15 and 16 are release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+``fe36fa2``, whose base equals runs 7, 9 and 12 and whose wear revision equals run 14.

@@ -11,7 +11,7 @@ single-port SRAMs.
 
 ![Routed layout of the wear revision](runs/layout_wear.png)
 
-The picture is the routed wear revision of run 11, whose final DEF run 13 rebuilt byte for byte: seven SRAMs, the keep-out
+The picture is the routed wear revision of run 14, whose final DEF run 16 rebuilt byte for byte: seven SRAMs, the keep-out
 at the north-east corner, pins on the west, east and south edges. The base revision has the
 same outline, pins, keep-out, macros and grid (runs/layout.png).
 
@@ -24,66 +24,68 @@ programs (doc/specification.rst, section Wear revision). It is kept as a patch o
 frozen base (eco/wear.patch) and laid out from the base's routed database, keeping its
 outline, pins, pin order, keep-out, macro placements and grid.
 
-**What is signed off.** Release 1.1 is this commit. Its figures come from one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `e5280a8`, which differs from
-this commit only in documents and run records (runs 12 and 13, 45 minutes,
-runs/13_release_1_1.rst). It ended `SIGNOFF PASS pantin_cgp: 30 passed` for the base and
-`SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, both with the release bars.
-The wear revision's `frozen` check held its ports, pins, pin order and outline to the base's
-database. The own checks passed on both (scan shift through all eight chains, the four-state
-reset check, the clock tree report, the floorplan check, the layout comparison of the wear
-revision with the base, and the comparison and abstract check of their views), but for the
-wear revision's utilization. The base's figures equal those of release 1.0 (run 9).
+**What is signed off.** Release 1.2 is this commit. Its figures come from one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `fe36fa2`, which differs from
+this commit only in documents, run records and the testbench notes inside eco/wear.patch
+(runs 15 and 16, 46 minutes, runs/15_release_1_2.rst). It ended `SIGNOFF PASS pantin_cgp: 30 passed` for the base and
+`SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, both with the release bars,
+and the command exited 0. The wear revision's `frozen` check held its ports, pins, pin order
+and outline to the base's database. The own checks passed on both: scan shift through all
+eight chains, the four-state reset check, the clock tree report, the floorplan check, the
+wear revision's utilization, the layout comparison of the wear revision with the base, and
+the comparison and abstract check of their views. The base's figures equal those of
+releases 1.0 and 1.1 (runs 9 and 12).
 
-Release 1.1 changed three things against release 1.0. The wear revision's third area pass
-took its utilization from 57.08% to 56.38% (57.5% to 56.4% by the floorplan check). Its hold
-margin at the fast corner went from +0.023 ns to +0.074 ns, because the wear layout now
-repairs hold with a 0.15 ns margin. The LEF abstracts of both revisions no longer obstruct
-TopMetal2, TopMetal1 over the supply pins or the keep-out, and give the footprint as OVERLAP
-(doc/integration.rst, section Outline and keep-out).
+Release 1.2 meets the wear revision's area budget. Two matcher rows now share each score
+unit, which takes a column every two cycles (doc/specification.rst, section Matcher fold).
+The wear netlist with scan flops went from 56.38% to 52.20% of the free core area (56.4% to
+52.3% by the floorplan check), and its latency from 76 to 90 cycles against 112. Hold repair
+keeps the base's margin and gives only the SRAM inputs 0.1 ns more, which halved the hold
+cells. The floorplan check holds the routed layout's cells to 58.8% (the rule's 55% grown by
+the base's 7.0% layout growth); the wear revision is at 56.4%, where release 1.1 was at
+61.0%. Two new testbench runs, written beside the locked bench, add flat-top peak pairs, a
+peak in every slot of a line, equal scores in the alignment, full and empty lists and
+messenger-only pairs back to back.
 
-**What is open.** The wear revision still misses its area budget after three RTL passes:
-56.38% utilization of the free core area in the frozen outline against the specification's
-55% (1,551,455 against 1,513,366 um2 of cells with scan flops), and 56.4% by the floorplan
-check. It is listed as `wear_utilization` in signoff/pending. The passes, their figures and
-what limits the area are in doc/specification.rst, section Size of the wear revision. Both
-revisions are 2.3 to 2.5 times the planned cell counts of 31,000 and 33,500 (section
-Targets). The rtl check rests on random cycles for 757 (base) and 883 (wear) of its compare
-points, all arithmetic or state fed by it (runs/10_clean_signoff.rst), and equivalence is
-proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw and 20, 27, 92 and
-109 of the wear's survive with written arguments (tb/README.rst, section Mutants). The cases
-that the width unit's review asked for (flat-top peak pairs, a peak in every slot of a line)
-are not in the locked bench.
+**What is open.** Nothing is listed in signoff/pending. Both revisions are 2.2 to 2.3 times
+the planned cell counts of 31,000 and 33,500 (section Targets). The rtl check rests on
+random cycles for 757 (base) and 796 (wear) of its compare points, all arithmetic or state
+fed by it (runs/10_clean_signoff.rst), and equivalence is proved with `scan_en` at 0 only.
+Mutants 20, 26 and 92 of the base's draw and 20, 92 and 109 of the wear's survive with
+written arguments (tb/README.rst, section Mutants). The largest N within the latency limit
+is 11 for the wear revision with its fold of two, against 18 for the base. The release DRC
+leaves out the deck's extra rules, and no run of release 1.2 ran them.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 (doc/specification.rst, section RTL freeze).
 
 ## Targets
 
-Figures are from the release run of commit `e5280a8` (runs 12 and 13 of runs/table.rst), unless
-another source is named. The base's equal those of runs 7 and 9, and the wear revision's those of
-run 11. The block is one
+Figures are from the release run of commit `fe36fa2` (runs 15 and 16 of runs/table.rst), unless
+another source is named. The base's equal those of runs 7, 9 and 12, and the wear revision's those
+of run 14. The block is one
 flat level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Where |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.636 ns | +0.516 ns | sign-off `slack` |
-| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.074 ns | sign-off `slack` |
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.636 ns | +0.537 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.079 ns | sign-off `slack` |
 | APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | sign-off `slack` |
 | Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | bench run `workload` |
-| Latency, last pixel to first point | 112 cycles | 72 | 76 | bench run `latency` |
-| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.05% (0.64 mV) | sign-off `ir`, doc/integration.rst |
-| Power at the workload (typical) | | 23.4 mW | 28.5 mW | sign-off `power` |
-| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.71 ns, 146 ps | sign-off `clocks` |
+| Latency, last pixel to first point | 112 cycles | 72 | 90 | bench run `latency` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.05% (0.66 mV) | sign-off `ir`, doc/integration.rst |
+| Power at the workload (typical) | | 23.4 mW | 28.7 mW | sign-off `power` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.76 ns, 168 ps | sign-off `clocks` |
 | DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Cells | 31,000; 33,500 | 70,700 logic cells | 81,969 logic cells | `make cells`, `make wear-cells` |
-| Utilization at the floorplan | 50%; at most 55% | 50.0% | 56.4% (open) | `scripts/check_utilization.py` |
+| Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | `make cells`, `make wear-cells` |
+| Utilization at the floorplan | 50%; at most 55% | 50.0% | 52.2% | `scripts/check_utilization.py` |
+| Placed share of the routed layout | at most 58.8% | 54.0% | 56.4% | `make check-floorplan` |
 | Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | sign-off `placement`, `frozen` |
 | Pins, pin order, keep-out, macros, grid | as the base | | equal | `make wear-match`, `make check-views` |
 | Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | `make check-floorplan` |
-| Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,716 to 1,717 | `make scan-shift` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.0% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,631 to 1,632 | `make scan-shift` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.1% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 
 The cell count is 2.3 times the
 planned 31,000 at the smallest accepted CANDIDATES. The count at N = 8, 10 and 12 was
@@ -106,7 +108,8 @@ patch applied with its lock, design and bench checks.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the base, stage by stage, under build/flow/ |
 | `make wear-src`, `make wear-synth`, `make wear-place` ... `make wear-finish` | the wear revision under build/wear/, laid out in the base's frame |
 | `make check-floorplan`, `make wear-utilization`, `make wear-match` | utilization, keep-out, pins, macros and grid checks |
-| `make wear-unit-area` | the cell area of each unit, base against wear, by trial synthesis |
+| `make wear-unit-area` | the cell area and registers of each unit, base against wear, by trial synthesis |
+| `make layout-growth`, `make wear-layout-growth` | the cell area that layout adds to the netlist, by kind of cell |
 | `make equivalence`, `make early` | the last flow netlist proved equal to the RTL; sign-off's constraint checks on the placed DEF |
 | `make bench`, `make wear-bench` | the testbench runs of each revision in Verilator |
 | `make function`, `make wear-function` | sign-off's function group of each revision |
@@ -130,7 +133,7 @@ OpenROAD, Yosys, Verilator, KLayout, the IHP SG13G2 PDK, and Python 3 with pytes
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | floorplan, power grid, pin, scan and check scripts, flow settings |
 | checks/ | own checks: scan shift, four-state reset, clock tree |
-| eco/ | the wear revision: its patch, design file, frame and flow settings |
+| eco/ | the wear revision: its patches, its own testbench cases, design file, frame and flow settings |
 | signoff/ | sign-off configurations of both revisions, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the layout picture |
