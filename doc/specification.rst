@@ -308,23 +308,24 @@ pass shows whether a messenger pair follows, so its ``last`` bit is right. The w
 for latency is a line pair whose only pairs belong to the messenger layer, with full
 candidate lists.
 
-========================================================== ================
-Step (worst case, full lists, empty queue)                 Cycles
-========================================================== ================
-last beat accepted to the finished candidate list          9
-list to admission in the pair selector                     2
-admission to the first matcher result (messenger only)     4N + 8
-result to the triangulated point (second read included)    17
-rotation                                                   3
-queue bypass to ``pts_tvalid``                             1
-total                                                      4N + 40
-========================================================== ================
+========================================================== ================ ======================
+Step (worst case, full lists, empty queue)                 Base             Wear, fold F
+========================================================== ================ ======================
+last beat accepted to the finished candidate list          9                13
+list to admission in the pair selector                     2                2
+admission to the first matcher result (messenger only)     4N + 8           2 (F + 1)(N - 1) + 12
+result to the triangulated point (second read included)    17               17
+rotation                                                   3                3
+queue bypass to ``pts_tvalid``                             1                1
+total                                                      4N + 40          2 (F + 1)(N - 1) + 48
+========================================================== ================ ======================
 
-At N = 8 this is 72 cycles, which the testbench's ``latency`` run measures, against the
-limit of 112. The limit would allow N up to 18 on latency alone. The matcher is busy for
-about 4N + 10 cycles plus one per pair, far inside the 2,048-cycle line. The wear revision
-shares each score unit between two rows, which changes these figures (section Matcher
-fold).
+At N = 8 this is 72 cycles for the base and 90 for the wear revision (F = 2), which the
+testbench's ``latency`` run measures, against the limit of 112. The limit allows N up to 18
+for the base and 11 for the wear revision. The base's matcher is busy for about 4N + 10
+cycles plus one per pair, far inside the 2,048-cycle line. The wear revision's peak detector
+adds four cycles of lookahead, and its matcher shares each score unit between F rows
+(section Matcher fold).
 
 Size
 ----
