@@ -53,7 +53,8 @@ random cycles for 757 (base) and 796 (wear) of its compare points, all arithmeti
 fed by it (runs/10_clean_signoff.rst), and equivalence is proved with `scan_en` at 0 only.
 Mutants 20, 26 and 92 of the base's draw and 20, 92 and 109 of the wear's survive with
 written arguments (tb/README.rst, section Mutants). The largest N within the latency limit
-is 11 for the wear revision with its fold of two, against 18 for the base. The release DRC
+is 11 for the wear revision with its fold of two, against 18 for the base. The wear
+revision's hold slack of +0.079 ns is 5 ps above release 1.1's +0.074 ns. The release DRC
 leaves out the deck's extra rules, and no run of release 1.2 ran them.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
