@@ -711,3 +711,183 @@ halved the hold cells. Release 1.1's routed layout had a placed share of 61.0%.
 The peak detector's lookahead adds four cycles of latency and the matcher fold 14, so the
 testbench's ``latency`` run gives 90 cycles against the limit of 112, and the line rate
 stays 2,048 cycles.
+
+Spare cells
+~~~~~~~~~~~
+
+The wear measurement awaits the rail operator's acceptance of its method, so a change to
+the wear logic after the masks are made is likely. The wear revision's layout therefore
+holds groups of spare cells, with which such a change is made in the metal and via layers
+alone. The base holds none: its database is the frozen start of every revision. The
+figures of this section come from ``scripts/spare_pitch.py`` (delays and leakage, from the
+kit's Liberty and the flow's wire RC) and from ``scripts/check_spares.py`` on the layout
+of run 17 (distances, counts).
+
+Kinds. A group holds fifteen spare cells and one tie-low cell, 215.9 um2:
+
+======================== ===== ========== ===================================================
+Cell                     Count Area (um2) What a change uses it for
+======================== ===== ========== ===================================================
+``sg13g2_nand2_1``       2     14.5       a term added to a compare or an enable
+``sg13g2_nor2_1``        2     14.5       the same, in the other polarity
+``sg13g2_inv_1``         2     10.9       an inverted select, enable or compare result
+``sg13g2_xor2_1``        1     14.5       an equality bit, a sum bit, a conditional inversion
+``sg13g2_xnor2_1``       1     14.5       the same, in the other polarity
+``sg13g2_mux2_1``        1     18.1       a changed selection in a width unit
+``sg13g2_a21oi_1``       1     9.1        a carry or a compare step (AND-OR, inverted)
+``sg13g2_o21ai_1``       1     9.1        the same (OR-AND, inverted)
+``sg13g2_buf_2``         1     9.1        a restored slew
+``sg13g2_buf_4``         1     14.5       an ECO net longer than about 50 um
+``sg13g2_dlygate4sd3_1`` 1     16.3       hold on a short ECO path (0.28 ns at fast)
+``sg13g2_sdfrbpq_1``     1     63.5       an added register or pipeline stage
+``sg13g2_tielo``         1     7.3        holds every input of the group
+======================== ===== ========== ===================================================
+
+The delay cell is there because hold at the fast corner is the wear revision's thinnest
+margin. The spare flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that every flop
+of the design is. An added register is then the same cell as its neighbours, with the same
+timing, and it can join a scan chain by metal alone. Its SCD takes the previous flop's Q,
+its Q feeds the next flop's SCD, and its SCE goes to the nearest net of the scan enable's
+tree. That chain grows by one flop, 1,632 to 1,633, which is still within the 10% balance,
+and the tester's chain order changes. A plain ``sg13g2_dfrbpq_1`` would save 14.5 um2 a
+group (7% of it). But an added register would then sit outside every chain, untested by
+scan, and it would break the rule that every flop is a scan flop.
+
+Count and pitch. The groups stand on three square grids, taken in this order:
+
+============ ======= ===============================================================
+Grid         Pitch   Region
+============ ======= ===============================================================
+``width``    75 um   the width units of both peak detectors (edge searches, their
+                     dividers, the width stages and the widths of the list)
+``wear``     150 um  the wear arithmetic in triangulation (captured and requested
+                     widths, spreads, scaled product, point wear) and the rotation
+                     stage's compare with its limit
+``core``     300 um  the whole core
+============ ======= ===============================================================
+
+A region is the middle 90%, in x and in y, of the registers that its pattern names in
+``eco/wear_config.mk``, after global placement. Each grid's lattice is centred on its
+region. A lattice point takes a group if all of these hold:
+
+* The group, grown by 10 um, lies inside the core.
+* The grown group is clear of every macro's 20 um halo, every placement blockage and the
+  keep-out.
+* The group stands in no channel. A channel is a place where such an edge, or the core's
+  edge, lies within 40 um on both sides of the group, across or along. These are the
+  narrow strips that carry the SRAM pins' wiring.
+* Its two rows hold it.
+* It lies at least half the grid's pitch (Manhattan) from every group taken before.
+
+Where the lattice point fails, the nearest place within a third of the pitch that passes
+takes it. The gaps between outq and cal1 and between cal0 and cal1 are each about 150 um
+wide outside the halos. They hold rotation and triangulation, and they are not channels by
+this rule.
+
+A change point at Manhattan distance d from a group gets two new nets of length d: one
+from the source to the spare cell, and one from the spare cell back to the sink. With the
+flow's signal wire (2.07 ohm and 0.173 fF per um) and a ``sg13g2_a22oi_1`` source, the
+change adds at the slow corner (ns):
+
+================ ======= ======= ======= ======= ======= =======
+Spare cell       25 um   50 um   75 um   100 um  150 um  300 um
+================ ======= ======= ======= ======= ======= =======
+``nand2_1``      0.194   0.275   0.357   0.438   0.589   1.029
+``xor2_1``       0.295   0.378   0.463   0.546   0.710   1.208
+``mux2_1``       0.311   0.375   0.440   0.504   0.624   0.984
+``buf_4``        0.254   0.303   0.353   0.401   0.497   0.793
+================ ======= ======= ======= ======= ======= =======
+
+Static timing of run 16's routed database, with that run's parasitics at the slow corner,
+gives these worst slacks for the wear paths:
+
+* The width units: +0.537 ns from their registers and +0.594 ns into them. These are also
+  the worst paths of the block.
+* The wear arithmetic in triangulation: +1.797 ns and +2.487 ns.
+* The rotation compare: +2.658 ns and +3.809 ns.
+
+In a square lattice of pitch P, no point is more than P from a lattice point. The pitches
+follow from that:
+
+* ``width`` (75 um). The slowest spare cell, the XOR, adds 0.463 ns at 75 um. That leaves
+  +0.074 ns on the worst width path. At 100 um the XOR would add 0.546 ns and miss.
+* ``wear`` (150 um). A change adds at most 0.710 ns, against 1.797 ns of slack.
+* ``core`` (300 um). This serves the rest of the core, where no change is planned. At
+  300 um a change adds about 1.0 to 1.2 ns, so the farthest point takes a change only on
+  a path with that much slack. A nearer group, a ``buf_4`` on the long net, or a source
+  of more drive does better.
+
+On run 17 every register of the width regions lies within 75 um of a group (95% within
+64 um). The wear regions' registers lie within 107 um (95% within 95 um). The farthest
+point of the rows is 313 um from a group, and 95% of the rows' points lie within 217 um.
+
+Hold at the fast corner. An ECO net only lengthens the path that it lies on. At fast the
+same changes add 0.077 ns (a NAND gate at 25 um) to 0.504 ns (an XOR gate at 300 um), so
+the changed path's hold slack grows. No spare shortens a path. The hold risks of a change
+lie at an added flop:
+
+* Its data may come straight from a neighbouring flop. The group's delay cell then adds
+  0.28 ns at fast.
+* Its clock pin joins a leaf net of the tree. The tree has 3,182 leaf nets of about four
+  sinks each, 2,366 of them driven by ``sg13g2_buf_2``, so one passes within about 30 um
+  of any point.
+
+On a ``buf_2`` leaf the added wire and pin delay that leaf's sinks by 8 ps at fast and
+17 ps at slow for 25 um, and by 12 ps and 28 ps for 50 um. On a ``buf_8`` leaf the delays
+are 2 to 7 ps. The spare flop itself arrives up to 1 ps after those sinks. So the clock
+tree's skew grows by at most that much where the leaf was the latest. Hold into the leaf's
+other sinks loses as much at fast, and setup from them loses as much at slow. A change
+therefore takes a leaf whose sinks hold at least 15 ps of hold slack above the release bar
+of +0.074 ns, and its sign-off run shows the new figures.
+
+Area. Run 17 placed 143 groups: 94 on the width grid, 24 on the wear grid and 25 on the
+core grid. That is 2,288 cells and 30,876 um2, 1.95% of the routed cell area. The placed
+share is 57.5%, against the 58.8% that section Floorplan allows. Spares come after
+synthesis, so utilization by the rule of section Size of the wear revision stays at
+52.20%.
+
+Leakage. Sign-off's power check runs the workload at the typical corner (1.20 V, 25 C).
+There a group leaks 3.0 nW, the library's mean over states, and 3.6 nW in its worst states.
+The 143 groups leak 0.43 uW (0.51 uW at most), against 20.7 uW of leakage and 28.7 mW in
+all in run 16. That is 2.1% of the leakage and 0.0015% of the power. At the slow corner
+they leak 1.9 uW. The spares do not switch, so they add no other power.
+
+How they are kept:
+
+* When. ``eco/post_global_place.tcl`` runs after global placement. It first runs the
+  base's scan stitching, then ``eco/spares.tcl``, and only then come electrical repair and
+  legalization. So the placer's spread up to that point is the same as without spares.
+  The groups go onto legal sites as FIRM cells, so legalization, the clock tree and every
+  repair see them as fixed.
+* Inputs. Every input pin is on the group's tie net ``spare_gNNN_tie``, driven by its
+  ``sg13g2_tielo``. For the flop these are D, CLK, RESET_B, SCD and SCE. The outputs have
+  no net. With RESET_B held low the spare flop holds 0, so gate-level simulation sees no
+  X there, and no spare switches.
+* Removal and repair. The gates, the tie cell and the tie net are dont_touch in the
+  database, so nothing resizes, buffers or removes them.
+* The flop. It is not dont_touch, because the tree builder stops on a dont_touch flop.
+  FIRM keeps it in its place. Its clock pin is on the tie net, so no clock reaches it and
+  the tree builder has no sink to take there. Repair has no timed path through it, so it
+  leaves it alone.
+* Clock, reset and scan pins. They are all on the tie net. The scan chains are stitched
+  before the spares exist. ``scripts/check_floorplan.py`` still holds every scan flop to
+  a chain, except a flop named as a spare whose every input is on its group's tie net and
+  whose outputs are open. ``flow/checks.tcl`` accepts an unclocked register only for such
+  a flop.
+* After routing. ``make views`` writes ``spares.csv`` beside the wear revision's views,
+  from a query of the final database that finds spare cells by their connections.
+  ``scripts/check_spares.py`` holds that list to what ``eco/spares.tcl`` inserted: the same
+  cells with the same masters, places and orientations, still FIRM, the planned kinds in
+  every group, inputs on the tie net, outputs open, and no cell in a halo or the keep-out.
+* The checks stay clean:
+
+  - Equivalence: no spare reaches an output or a register, so the logic compared is
+    unchanged.
+  - LVS: the spares, tie cells and tie nets are in the netlist and in the layout alike.
+  - Scan shift: the chains are unchanged.
+  - Four-state: this check simulates the RTL, which has no spares. The scan shift
+    simulation of the routed netlist holds the spare flops at 0.
+
+  Release 1.3 runs all of them on the layout with spares (runs/17_release_1_3.rst).
+
+A metal-only change and the masks that it changes are in doc/integration.rst.
