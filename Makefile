@@ -29,7 +29,7 @@ FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcar
 .DEFAULT_GOAL := all
 include eco/wear.mk
 
-.PHONY: layout-growth revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+.PHONY: layout-growth spare-checks-test revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
@@ -73,7 +73,7 @@ freeze-outline: $(BUILD)/outline.mk
 
 floorplan: $(BUILD)/floorplan.def
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
-	rm -rf $(WORK)
+	rm -rf $(WORK) $(STAMPS)/cts.sum $(STAMPS)/route.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -150,6 +150,9 @@ check-floorplan-test:
 revision-checks-test:
 	$(PYTHON) tests/revision_checks_test.py
 
+spare-checks-test:
+	$(PYTHON) tests/spare_checks_test.py
+
 SIGNOFF_CONFIG ?= signoff/pantin_cgp.toml
 EARLY_DEF ?= $(BUILD)/placed.def
 early: $(EARLY_DEF)
@@ -194,7 +197,7 @@ VIEW_TOOLS = $(MAKE) --no-print-directory -f flow/handoff/views.mk LAYOUT_TOOL="
 .PHONY: views check-views
 views:
 	$(VIEW_TOOLS) VIEWS=build/views/base RESULTS=$(RESULTS) SIGNOFF=$(SIGNOFF_OUT)
-	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT)
+	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_ECO_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT) SPARES=1
 
 # each check runs even if an earlier one failed; check_abstract.py holds both revisions' abstracts to what
 # the top level relies on (TopMetal2, keep-out, supply pins, OVERLAP)
@@ -207,6 +210,16 @@ check-views:
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) || status=1; \
 	exit $$status
+
+# the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.
+# Each runs once, with --only drc and an output folder of its own; make -j2 drc-extra runs both side by side.
+DRC_EXTRA_OUT ?= build/so_drc_extra
+.PHONY: drc-extra drc-extra-base drc-extra-wear
+drc-extra: drc-extra-base drc-extra-wear
+drc-extra-base: $(FINAL_GDS)
+	signoff run signoff/pantin_cgp_drc_extra.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA_OUT)/base
+drc-extra-wear: $(WEAR_FINAL_GDS)
+	signoff run signoff/pantin_cgp_wear_drc_extra.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA_OUT)/wear
 
 clean:
 	rm -rf $(BUILD)
@@ -237,5 +250,5 @@ wear-ci: wear-src
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test function ci-flow cells xprop wear-ci
+ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

@@ -12,8 +12,10 @@ WEAR_FRAME    := $(abspath $(WEAR))/base_frame.def
 WEAR_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath eco/wear_config.mk) \
                  WORK_HOME=$(WEAR_WORK) OUTLINE=$(abspath flow/outline.mk) BASE_FRAME=$(WEAR_FRAME) \
                  NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
-WEAR_FINAL_DEF := $(WEAR_RESULTS)/6_final.def
-WEAR_FINAL_GDS := $(WEAR_RESULTS)/6_final.gds
+WEAR_ROUTED_GDS := $(WEAR_RESULTS)/6_final.gds
+WEAR_ECO_RESULTS := $(WEAR_WORK)/results/ihp-sg13g2/pantin_cgp/wear_eco
+WEAR_FINAL_DEF := $(WEAR_ECO_RESULTS)/6_final.def
+WEAR_FINAL_GDS := $(WEAR_ECO_RESULTS)/6_final.gds
 WEAR_CONFIG   ?= signoff/pantin_cgp_wear.toml
 WEAR_CTS_FILES := eco/wear_config.mk eco/post_cts.tcl
 WEAR_SIGNOFF_OUT ?= build/so_wear
@@ -64,7 +66,8 @@ $(WEAR_FRAME): $(BUILD)/routed.def eco/base_frame.tcl
 
 $(WEAR_STAMPS)/floorplan.sum: $(WEAR_NETLIST) $(WEAR_FRAME) FORCE
 	@mkdir -p $(WEAR_STAMPS)
-	$(call stamp,$(WEAR_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/floorplan.tcl)
+	$(call stamp,$(WEAR_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/floorplan.tcl \
+	    eco/post_global_place.tcl eco/spares.tcl)
 
 wear-floorplan: $(WEAR)/floorplan.def
 $(WEAR)/floorplan.def: $(WEAR_STAMPS)/floorplan.sum
@@ -108,14 +111,46 @@ $(WEAR)/routed.def: $(WEAR_STAMPS)/route.sum
 	$(WEAR_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB=$(WEAR_RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TOOL) flow/export.tcl
 
-wear-finish: $(WEAR_FINAL_GDS)
-$(WEAR_FINAL_GDS): $(WEAR)/routed.def
+$(WEAR_ROUTED_GDS): $(WEAR)/routed.def
 	$(WEAR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(WEAR_ORFS) do-gds
 
+# hold repair on the routed layout, timed with the parasitics that sign-off extracts from it, as the
+# flow variant wear_eco, which then gives the final database, netlist, parasitics and GDS. Every end
+# under WEAR_ECO_HOLD_MARGIN at the fast corner is mended: 11 ps above the release bar of 0.074 ns, for
+# the new buffers' wires.
+WEAR_PRE_ECO  := $(WEAR)/so_pre_eco
+WEAR_ECO_HOLD_MARGIN := 0.085
+WEAR_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
+
+$(WEAR_STAMPS)/eco.sum: $(WEAR_ROUTED_GDS) FORCE
+	@mkdir -p $(WEAR_STAMPS)
+	$(call stamp,$(WEAR)/routed.def eco/hold_eco.tcl eco/wear.mk)
+
+$(WEAR)/pre_eco.parasitics: $(WEAR_STAMPS)/eco.sum
+	signoff run $(WEAR_CONFIG) -D stage=wear --only parasitics -j $(NUM_CORES) --out $(WEAR_PRE_ECO) \
+	    > $(WEAR)/pre_eco.log 2>&1 || (tail -20 $(WEAR)/pre_eco.log; exit 1)
+	touch $@
+
+$(WEAR_ECO_RESULTS)/6_1_fill.odb: $(WEAR)/pre_eco.parasitics
+	@mkdir -p $(@D) $(WEAR)/eco
+	ODB=$(WEAR_RESULTS)/6_final.odb SDC=$(SYNTH_SDC) SLOW_SPEF=$(WEAR_PRE_ECO)/parasitics/slow_1p08V_125C.spef \
+	    FAST_SPEF=$(WEAR_PRE_ECO)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(WEAR_ECO_HOLD_MARGIN) \
+	    FLOW_SCRIPTS=$(abspath flow) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(WEAR)/eco \
+	    FILL_CELLS="$(WEAR_FILL_CELLS)" OUT=$@ $(LAYOUT_TOOL) eco/hold_eco.tcl > $(WEAR)/eco/hold_eco.log 2>&1 \
+	    || (tail -20 $(WEAR)/eco/hold_eco.log; exit 1)
+	cp $(WEAR_RESULTS)/6_1_fill.sdc $(WEAR_ECO_RESULTS)/6_1_fill.sdc
+	cp $(WEAR_RESULTS)/6_final.sdc $(WEAR_ECO_RESULTS)/6_final.sdc
+
+wear-finish: $(WEAR_FINAL_GDS)
+$(WEAR_FINAL_GDS): $(WEAR_ECO_RESULTS)/6_1_fill.odb
+	$(WEAR_ORFS) FLOW_VARIANT=wear_eco do-6_report
+	$(WEAR_ORFS) FLOW_VARIANT=wear_eco do-gds
+	ODB=$(WEAR_ECO_RESULTS)/6_final.odb DEF=$(WEAR)/eco_routed.def $(LAYOUT_TOOL) flow/export.tcl
+
 # outline, pins, keep-out, macros and grid of the wear revision against the base
-wear-match: $(WEAR)/routed.def $(BUILD)/routed.def
-	$(PYTHON) scripts/compare_layouts.py --base $(BUILD)/routed.def --revision $(WEAR)/routed.def
+wear-match: $(WEAR_FINAL_GDS) $(BUILD)/routed.def
+	$(PYTHON) scripts/compare_layouts.py --base $(BUILD)/routed.def --revision $(WEAR)/eco_routed.def
 
 wear-function: $(WEAR_SRC)/.patched
 	signoff run $(WEAR_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/wear_function
@@ -124,24 +159,31 @@ wear-early: $(WEAR)/placed.def
 	signoff run $(WEAR_CONFIG) --early $(WEAR)/placed.def
 
 wear-layout-growth: $(WEAR_FINAL_GDS)
-	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(WEAR_NETLIST) --layout $(WEAR_RESULTS)/6_final.v
+	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(WEAR_NETLIST) --layout $(WEAR_ECO_RESULTS)/6_final.v
 
-wear-picture: $(WEAR_FINAL_GDS)
-	DEF=$(WEAR_FINAL_DEF) IMAGE=$(WEAR)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+# the wear layout with its spare groups marked, from the spare list that the final database gives
+WEAR_SPARES := build/views/wear/spares.csv
+$(WEAR_SPARES): $(WEAR_FINAL_GDS)
+	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_ECO_RESULTS) $@
+
+wear-picture: $(WEAR_FINAL_GDS) $(WEAR_SPARES)
+	DEF=$(WEAR_FINAL_DEF) IMAGE=$(WEAR)/layout.png DIE_ONLY=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	    flow/layout_picture.tcl > $(WEAR)/layout_picture.log 2>&1
-	convert $(WEAR)/layout.png -resize 800x -colors 64 PNG8:runs/layout_wear.png
+	$(PYTHON) scripts/mark_spares.py --image $(WEAR)/layout.png --list $(WEAR_SPARES) --def $(WEAR_FINAL_DEF) \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -o $(WEAR)/layout_spares.png
+	convert $(WEAR)/layout_spares.png -colors 64 PNG8:runs/layout_wear.png
 
 # the whole sign-off of the wear revision and the own checks on it
 wear-signoff: $(WEAR_FINAL_GDS)
 	status=0; \
 	signoff run $(WEAR_CONFIG) $(SIGNOFF_FLAGS) --out $(WEAR_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(WEAR_RESULTS)/6_final.v \
+	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(WEAR_ECO_RESULTS)/6_final.v \
 	    SCAN_FLOW_LOG=$(WEAR_LOGS)/3_3_place_gp.log SCAN_WORK=build/checks/wear_scan_shift || status=1; \
 	$(MAKE) -f tools/checks.mk xprop XPROP_RTL="$(WEAR_SRC)/rtl/cgp_pkg.sv $(filter-out %/cgp_pkg.sv,$(WEAR_RTL))" \
 	    XPROP_WORK=build/checks/wear_xprop || status=1; \
-	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(WEAR_FINAL_DEF) CLOCK_SPEF=$(WEAR_RESULTS)/6_final.spef \
+	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(WEAR_FINAL_DEF) CLOCK_SPEF=$(WEAR_ECO_RESULTS)/6_final.spef \
 	    CLOCK_REPORT=build/checks/wear_clock_tree.rpt || status=1; \
-	$(MAKE) check-floorplan PLACED_DEF=$(WEAR)/routed.def CHECK_FLOORPLAN_DEF=$(WEAR)/floorplan.def || status=1; \
+	$(MAKE) check-floorplan PLACED_DEF=$(WEAR)/eco_routed.def CHECK_FLOORPLAN_DEF=$(WEAR)/floorplan.def || status=1; \
 	$(MAKE) wear-utilization || status=1; \
 	$(MAKE) wear-match || status=1; \
 	exit $$status

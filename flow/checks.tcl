@@ -29,11 +29,55 @@ foreach log $::env(LOGS) {
 }
 
 # every endpoint constrained
-with_output_to_variable setup { check_setup -verbose -no_clock -loops -generated_clocks }
+with_output_to_variable setup { check_setup -verbose -loops -generated_clocks }
 puts $report "check_setup:\n$setup"
 if {[string trim $setup] ne ""} {
     lappend failures "check_setup reports gaps in the constraints"
 }
+
+# every register clocked, but for the spare flops of a revision with spare cells (eco/spares.tcl): a
+# flop named spare_gNNN_* whose clock pin is on its group's tie net spare_gNNN_tie, driven by the
+# group's tie cell, and whose outputs drive nothing
+proc spare_clock_pin {name} {
+    set block [ord::get_db_block]
+    if {![regexp {^(spare_g\d+)_[^/]+/CLK$} $name -> group]} {
+        return 0
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_tie"} {
+        return 0
+    }
+    set drivers [lmap t [$net getITerms] {expr {[$t isOutputSignal] ? [[$t getInst] getName] : [continue]}}]
+    if {$drivers ne [list ${group}_tielo_0]} {
+        return 0
+    }
+    foreach t [[$iterm getInst] getITerms] {
+        if {[$t isOutputSignal] && [$t getNet] ne "NULL" && [llength [[$t getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set spare_clocks 0
+foreach line [split $unclocked \n] {
+    if {[string trim $line] eq "" || [regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} continue
+    set name [string trim $line]
+    if {[string match " *" $line] && [spare_clock_pin $name]} {
+        incr spare_clocks
+    } elseif {[string match " *" $line]} {
+        puts $report "unclocked: $name"
+        lappend failures "unclocked register pin $name"
+    } else {
+        puts $report "not understood: $line"
+        lappend failures "check_setup -no_clock line not understood: $line"
+    }
+}
+puts $report "spare flops with their clock pin on their group's tie net: $spare_clocks"
 
 # the timer lists the first stage of a reset synchronizer as unconstrained although its only path, from
 # the reset port, is timed by set_max_delay. An endpoint passes here only if it has a timed path.

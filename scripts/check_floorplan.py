@@ -164,6 +164,24 @@ def utilization(design, sizes, halo, keepout):
     return cell_area, free, 100 * cell_area / free
 
 
+def spare_flops(design, flops):
+    """Flops named as spares whose every pin is on their group's tie net, but outputs on none."""
+    pins_of = defaultdict(dict)
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            pins_of[inst][pin] = net
+    spares = set()
+    for name in flops:
+        group = re.match(r"(spare_g\d+)_", name)
+        if not group:
+            continue
+        pins = pins_of.get(name, {})
+        tied = all(pins.get(pin) == group.group(1) + "_tie" for pin in ("D", "CLK", "RESET_B", "SCD", "SCE"))
+        if tied and "Q" not in pins and "Q_N" not in pins:
+            spares.add(name)
+    return spares
+
+
 def trace_chain(design, start, stop):
     """Follow scan_in to scan_out through scan inputs, the lockup latch and repair buffers."""
     loads = defaultdict(list)
@@ -345,6 +363,12 @@ def main():
     else:
         flops = {name for name, component in design["components"].items()
                  if component["master"].startswith("sg13g2_sdf")}
+        # a spare flop (eco/spares.tcl) stays off the chains: named spare_gNNN_*, with every input
+        # pin, SCE and SCD among them, on its group's tie net spare_gNNN_tie and no output net
+        spares = spare_flops(design, flops)
+        if spares:
+            print(f"      {len(spares)} spare flops with every input tied, off the chains")
+        flops -= spares
         plain = [name for name, component in design["components"].items()
                  if re.match(r"sg13g2_df", component["master"])]
         check(not plain, f"every flop is a scan flop ({len(plain)} plain)")

@@ -130,8 +130,9 @@ def main():
     args = parser.parse_args()
     r_um, c_um = wire_rc(args.platform)
     print("signal wire: %.3f ohm/um, %.4f fF/um (setRC.tcl)" % (r_um * 1e3, c_um * 1e3))
-    spares = [("sg13g2_nand2_1", "Y", "A"), ("sg13g2_xor2_1", "X", "A"), ("sg13g2_mux2_1", "X", "S"),
-              ("sg13g2_buf_4", "X", "A")]
+    spares = [("sg13g2_nand2_1", "Y", "A"), ("sg13g2_nor2_1", "Y", "A"), ("sg13g2_inv_1", "Y", "A"),
+              ("sg13g2_xor2_1", "X", "A"), ("sg13g2_xnor2_1", "Y", "A"), ("sg13g2_mux2_1", "X", "S"),
+              ("sg13g2_a21oi_1", "Y", "A1"), ("sg13g2_o21ai_1", "Y", "A1"), ("sg13g2_buf_4", "X", "A")]
     source = ("sg13g2_a22oi_1", "Y", "A1")
     for corner, name in CORNERS.items():
         with open(args.platform + "/lib/" + name) as stream:
@@ -151,6 +152,30 @@ def main():
                          + delay(lib, cell, output, related, slew, wire_c + receiver) + 2 * elmore)
                 row.append(added)
             print("%-16s" % cell + "".join("%8.3f" % v for v in row))
+        # a gate whose output a buf_4 beside it drives back, and an inverted select into 16 mux2 S pins
+        # spread over 80 um of wire
+        buffer_pin = pin_cap(lib, "sg13g2_buf_4", "A")
+        select_pin = pin_cap(lib, "sg13g2_mux2_1", "S")
+        for label, cell, output, related in (("nand2_1 + buf_4", "sg13g2_nand2_1", "Y", "A"),
+                                             ("xor2_1 + buf_4", "sg13g2_xor2_1", "X", "A")):
+            row = []
+            for d in args.distances:
+                wire_c = c_um * d
+                gate = delay(lib, cell, output, related, slew, 5 * c_um + buffer_pin)
+                buffered = delay(lib, "sg13g2_buf_4", "X", "A", slew, wire_c + receiver)
+                added = (delay(lib, *source, slew, args.source_load + wire_c) - base + gate + buffered
+                         + 2 * (0.5 * r_um * d * wire_c + r_um * d * receiver))
+                row.append(added)
+            print("%-16s" % label + "".join("%8.3f" % v for v in row))
+        row = []
+        for d in args.distances:
+            wire_c = c_um * d
+            fanout = 16 * select_pin + 80 * c_um
+            added = (delay(lib, *source, slew, args.source_load + wire_c) - base
+                     + delay(lib, "sg13g2_inv_1", "Y", "A", slew, wire_c + fanout)
+                     + 0.5 * r_um * d * wire_c + r_um * d * receiver + 0.5 * r_um * (d + 80) * (wire_c + fanout))
+            row.append(added)
+        print("%-16s" % "inv_1 to 16 S" + "".join("%8.3f" % v for v in row))
         clock_pin = pin_cap(lib, "sg13g2_sdfrbpq_1", "CLK")
         print("\n%s corner: a spare flop's clock pin (%.1f fF) on a leaf net at distance d (um); "
               "leaf buffer with 8 sinks and 50 um of wire" % (corner, clock_pin * 1e3))

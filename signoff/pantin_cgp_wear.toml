@@ -1,10 +1,15 @@
 include = ["signoff/pantin_cgp_wear.limits.toml", "signoff/pantin_cgp_common.toml"]
 design = "eco/wear.json"
 
+# the final layout is the flow variant wear_eco, after hold repair on the routed layout (eco/wear.mk);
+# -D stage=wear names the routed layout before it, whose parasitics that repair reads
+[vars]
+stage = "wear_eco"
+
 [files]
 synth = "build/wear/synth/pantin_cgp.v"
-def = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/wear/6_final.def"
-gds = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/wear/6_final.gds"
+def = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.def"
+gds = "build/wear/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.gds"
 
 [frozen]
 start = "build/flow/orfs/results/ihp-sg13g2/pantin_cgp/base/6_final.def"

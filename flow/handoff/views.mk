@@ -1,5 +1,6 @@
 # hand-off views of one revision, from its final layout and its sign-off run's parasitics:
-# make -f flow/handoff/views.mk VIEWS=DIR RESULTS=DIR SIGNOFF=DIR LAYOUT_TOOL=COMMAND
+# make -f flow/handoff/views.mk VIEWS=DIR RESULTS=DIR SIGNOFF=DIR LAYOUT_TOOL=COMMAND [SPARES=1]
+# SPARES=1 adds spares.csv, the spare cells found in the final database by their connections
 .SECONDEXPANSION:
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,7 +20,7 @@ CELL_LEFS    ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS
 .PHONY: views
 views: $(if $(LAYOUT_TOOL),,$(error LAYOUT_TOOL is not set)) $(VIEWS)/pantin_cgp.gds $(VIEWS)/pantin_cgp.v $(VIEWS)/pantin_cgp.def $(VIEWS)/pantin_cgp.lef \
        $(foreach c,slow typ fast,$(VIEWS)/pantin_cgp_$(c).lib $(VIEWS)/pantin_cgp_$(c).spef) \
-       $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/pin_order.cfg
+       $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/pin_order.cfg $(if $(SPARES),$(VIEWS)/spares.csv)
 
 $(VIEWS)/pantin_cgp.%: $(RESULTS)/6_final.%
 	@mkdir -p $(@D)
@@ -55,3 +56,8 @@ $(VIEWS)/nodrive.sdc: constraints/func.sdc
 $(VIEWS)/pantin_cgp_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/pantin_cgp_%.spef $(VIEWS)/nodrive.sdc flow/handoff/views.tcl
 	LIBS="$(call corner_libs,$*)" ODB=$< VIEW=lib CORNER=$* SPEF=$(VIEWS)/pantin_cgp_$*.spef SDC=$(VIEWS)/nodrive.sdc \
 	    OUT=$@ $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/lib_$*.log 2>&1 || (tail -20 $(@D)/lib_$*.log; exit 1)
+
+$(VIEWS)/spares.csv: $(RESULTS)/6_final.odb flow/handoff/views.tcl
+	@mkdir -p $(@D)
+	ODB=$< VIEW=spares OUT=$@ LIBS="$(call corner_libs,typ)" $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/spares.log 2>&1 \
+	    || (tail -20 $(@D)/spares.log; exit 1)

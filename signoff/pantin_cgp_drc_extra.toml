@@ -1,0 +1,7 @@
+# the base's DRC with the deck's extra rules, which a release run of this size leaves out:
+# make drc-extra runs it with --only drc
+include = ["signoff/pantin_cgp.toml"]
+name = "pantin_cgp"
+
+[decks]
+extra_rules = true
