@@ -15,6 +15,9 @@ UNIT_REPORT      = units.rpt
 PNR_EXE         ?= /usr/local/bin/laypnr
 PNR_CTS_ARGS    ?= -max_skew 0.15
 FLOW_TOOL_VARS   = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
+# hold repair on a routed layout (eco/hold_eco.tcl): only the ends under the margin, and no other cell
+# moves, so that the clock tree and the other wires stay as routed
+PNR_ECO_REPAIR_ARGS ?= -hold_missed_only -skip_cell_moves -skip_placing_again
 
 # equivalence of a flow netlist with the RTL, scan held off
 EQUIV_LIBS       = $(SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
