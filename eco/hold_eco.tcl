@@ -37,10 +37,9 @@ foreach net [$block getNets] {
 }
 
 # only the ends under the margin are mended, and no cell but the new ones moves, so that the
-# clock tree and the other wires stay as routed
+# clock tree and the other wires stay as routed (ECO_REPAIR_ARGS)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves \
-    -skip_placing_again -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}$::env(ECO_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 

@@ -135,7 +135,7 @@ $(WEAR)/pre_eco.parasitics: $(WEAR_STAMPS)/eco.sum
 $(WEAR_ECO_RESULTS)/6_1_fill.odb: $(WEAR)/pre_eco.parasitics
 	@mkdir -p $(@D) $(WEAR)/eco
 	ODB=$(WEAR_RESULTS)/6_final.odb SDC=$(SYNTH_SDC) SLOW_SPEF=$(WEAR_PRE_ECO)/parasitics/slow_1p08V_125C.spef \
-	    FAST_SPEF=$(WEAR_PRE_ECO)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(WEAR_ECO_HOLD_MARGIN) \
+	    FAST_SPEF=$(WEAR_PRE_ECO)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(WEAR_ECO_HOLD_MARGIN) ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" \
 	    FLOW_SCRIPTS=$(abspath flow) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(WEAR)/eco \
 	    FILL_CELLS="$(WEAR_FILL_CELLS)" OUT=$@ $(LAYOUT_TOOL) eco/hold_eco.tcl > $(WEAR)/eco/hold_eco.log 2>&1 \
 	    || (tail -20 $(WEAR)/eco/hold_eco.log; exit 1)
