@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--slack", help="sign-off's timing table (sta.tsv) of the slow corner: reports what a "
                         "change through the nearest spare of each kind leaves of each register's setup slack")
     parser.add_argument("--platform", help="platform folder, for the delays that --slack uses")
+    parser.add_argument("--also", nargs="*", default=[], help="patterns of other registers to report as the regions")
     args = parser.parse_args()
 
     tie = make_variable(args.config, "SPARE_TIE")[0]
@@ -289,8 +290,10 @@ def main():
     seen_patterns = set()
     slacks = read_slacks(args.slack) if args.slack else None
     delays = spare_delays(args.platform) if args.slack else None
-    for name, pitch, kind, body in re.findall(r"(\w+)\s+(\d+)\s+(\w+)\s+\{((?:[^{}]|\{[^{}]*\})*)\}", grid_text):
-        for pattern in re.findall(r"\{([^{}]*)\}", body):
+    listed_patterns = [re.findall(r"\{([^{}]*)\}", body) for _, _, _, body in
+                       re.findall(r"(\w+)\s+(\d+)\s+(\w+)\s+\{((?:[^{}]|\{[^{}]*\})*)\}", grid_text)]
+    for patterns in listed_patterns + [args.also]:
+        for pattern in patterns:
             if pattern in seen_patterns:
                 continue
             seen_patterns.add(pattern)

@@ -100,6 +100,20 @@ class Design:
         return found
 
 
+def spare_flop(design, instance):
+    """An unused spare flop: named spare_gNNN_*, every input on the net spare_gNNN_tie, no output net."""
+    group = re.match(r"(spare_g\d+)_", instance.name)
+    if not group:
+        return False
+    cell = design.cells[instance.cell]
+    tie = design.root(group.group(1) + "_tie")
+    for pin in cell.inputs():
+        nets = instance.pins.get(pin)
+        if not nets or len(nets) != 1 or design.root(nets[0]) != tie:
+            return False
+    return not any(instance.pins.get(pin) for pin in cell.outputs())
+
+
 def trace(design, chains):
     results = []
     on_chain = {}
@@ -138,7 +152,10 @@ def trace(design, chains):
     plain_flops = [i.name for i in design.netlist.instances if design.kind(i) == "flop"]
     if plain_flops:
         return results, f"{len(plain_flops)} flops are not scan flops, for example {plain_flops[0]}"
-    outside = [name for name in scan_flops if name not in on_chain]
+    spares = {i.name for i in design.netlist.instances if design.kind(i) == "scan" and spare_flop(design, i)}
+    outside = [name for name in scan_flops if name not in on_chain and name not in spares]
+    if spares:
+        print(f"scan_shift: {len(spares)} spare flops with every input on their group's tie net, off the chains")
     if outside:
         return results, f"{len(outside)} scan flops are on no chain, for example {outside[0]}"
     return results, None
