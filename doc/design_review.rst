@@ -325,3 +325,105 @@ track snapshot, a reset in mid-pass and the busy time hold with the fold.
      - A score unit is about 28,000 um2, so four units save about 106,000 um2, more than the plan's 100,000
      - The floorplan count gave 1,436,279 um2 (52.20%)
      - ``make wear-utilization``
+
+Spare cells
+-----------
+
+The spare cell plan of release 1.3 was reviewed before the layout that is released, by a
+reviewer who had only the requirements and doc/specification.rst with the plan (a first
+form with one kind of group at pitches of 75, 150 and 300 um). The seven cases were worked
+by hand from the figures of the specification: a gate in the wear compare, an inverted
+multiplexer select in a width unit, an added pipeline flop with its clock and reset, a
+change at the point farthest from any group, setup and hold on the longest ECO net, the
+skew that a spare flop's clock adds, and the spares' leakage. The review ran no layout or
+timing. It found the compare case and the leakage served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - fault
+     - The 75 um width pitch left +0.074 ns after an XOR at the farthest point against run 16's +0.537 ns, and that margin was gone once on-chip variation (5%), the cell's place in its group and a moved lattice point were counted. The pitch was derived from run 16, which had no spares
+     - Two kinds of group. Logic groups on a 65 um grid over the width units, full groups on a 150 um grid over every wear region. A lattice point moves by a sixth of the pitch at most, and the XOR, XNOR and multiplexer stand in the middle of their row. ``scripts/check_spares.py --slack`` gives, from run 17's own timing, the slack that a change through the nearest spare of each kind leaves on every register of each region, with 5% added to its delay. A first layout of this form showed the wear product in triangulation at +0.64 ns and 183 um from a NAND, which a change missed by 0.05 ns, so the 65 um grid covers it too. In run 17 the least left is +0.265 ns (an XOR on the edge search of peak detector 0)
+     - run 17, ``make check-views``
+   * - S2
+     - fault
+     - A flop without reset (one that drives a macro pin) and an OR made from a multiplexer need a constant 1, and a group held only a tie-low cell
+     - Each group holds a ``sg13g2_tiehi``. The specification names the reset source of an added flop and lists recovery and removal among the checks of a change
+     - ``scripts/check_spares.py`` (kinds of every group)
+   * - S3
+     - fault
+     - Wear logic outside the regions, the limit register in the register file, was served only by the 300 um grid, and the rotation compare shared a region with triangulation, whose trimmed box could drop it
+     - Each unit has a region of its own: both width units, the triangulation's wear arithmetic, the rotation compare and the limit and pending registers. The widths in the pair selector and the matcher are served by the 350 um core grid, and the specification gives their distances and the slack that a change leaves there (+5.685 ns and +0.464 ns in run 17)
+     - run 17, ``scripts/check_spares.py``
+   * - S4
+     - fault
+     - One flop per group cannot add a stage to a bus, and an added stage needs the clock of its own clock gate
+     - Full groups hold two flops. The specification states the largest stage that the spares serve in each region, and that an added flop takes the leaf net of the stage's own flops
+     - run 17, ``scripts/check_spares.py`` (distance to the nearest spare flop)
+   * - S5
+     - fault
+     - The bound "no point is more than P from a group" did not hold as built: moved and dropped lattice points and the strips along macro edges give more
+     - The rule for a dropped point is stated (it stays empty), and the specification gives the measured distances of run 17 in place of the bound, for every region and kind
+     - ``scripts/check_spares.py``
+   * - S6
+     - gap
+     - An inverted select drives a whole multiplexer word, which the delay table did not cover, and such a change often needs no spare
+     - The specification names an input swap or an existing complement first, else an inverter at the root of the select's buffer tree. The table has a row for an inverter into 16 select pins
+     - ``scripts/spare_pitch.py``
+   * - S7
+     - gap
+     - The delay table covered four kinds, with no gate followed by a buffer
+     - Every gate kind is tabled, and a gate with a ``buf_4`` beside it. The slowest kind is ``o21ai_1``, not the XOR
+     - ``scripts/spare_pitch.py``
+   * - S8
+     - gap
+     - A metal-only change cannot add an antenna diode, and a long ECO net on a small gate can break the antenna rule
+     - Each group holds a ``sg13g2_antennanp``
+     - ``scripts/check_spares.py`` (kinds)
+   * - S9
+     - gap
+     - The hold on an added flop's scan links and on a rewire without a spare was not covered
+     - An added flop takes the leaf net of its chain neighbours. The change's sign-off times hold in both modes on every path that it touches
+     - doc/integration.rst, section Spare cells
+   * - S10
+     - gap
+     - The clock rule covered hold at fast only, and leaves of gated clocks and of port registers were not named
+     - The rule covers hold at both corners, both modes and setup, and it bars the leaves of port registers. The stage's own leaf is taken
+     - doc/integration.rst, section Spare cells
+   * - S11
+     - gap
+     - Nothing showed that a change leaves the front-end layers alone
+     - The integration notes require a layer-by-layer comparison of the front-end layers of the released and the changed GDS, with no difference allowed, and keep the fill cells in place
+     - not run: no change has been made
+   * - S12
+     - gap
+     - Sign-off's own checks might flag the unclocked spare flops, and equivalence might report unmatched registers
+     - Sign-off passes with the spares (run 17): equivalence, crossings, structure, constrained, clocks and electrical, with no entry for them
+     - run 17
+   * - S13
+     - remark
+     - A tie net holds up to 37 input pins
+     - Sign-off's electrical check passes it. The net is constant and has no transition to limit
+     - run 17 ``electrical``
+   * - S14
+     - remark
+     - The specification said every flop is a scan flop, and that the wear revision is laid out from the base's routed database
+     - The section Clocks, resets and modes names the spare flops as the exception. The wear revision takes its frame from the base's routed database and places its own cells
+     - doc/specification.rst
+   * - S15
+     - remark
+     - The leakage should be that of the tied state and compared with the layout that holds the spares
+     - The library's mean and its worst state bound it, and run 17's leakage is the reference
+     - run 17 ``power``
+   * - S16
+     - remark
+     - ``scripts/check_spares.py`` fails by design once a spare is used, and integration must regenerate test patterns after a flop joins a chain
+     - A change's record lists the spares that it used. The integration notes say that the tester's chain order changes, and that the spares' own faults are untestable
+     - doc/integration.rst

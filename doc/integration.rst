@@ -28,6 +28,7 @@ File                           Content
 ``pantin_cgp_CORNER.spef``     parasitics of each corner, as extracted by the sign-off run
 ``func.sdc``, ``shift.sdc``    the constraints of each mode
 ``pin_order.cfg``              the pin order that the floorplan places from
+``spares.csv``                 wear revision only: every spare cell (section Spare cells)
 ============================== ==============================================================
 
 Each timing model is written in a session that has loaded that corner alone, from an SDC
@@ -180,3 +181,60 @@ balanced within 10%. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the test
 end chain 7 behind a lockup latch (``sg13g2_dllrq_1``). The chains are stitched by place,
 so their order differs between the revisions; the base's chains hold 1,546 and 1,547 flops
 and the wear revision's 1,631 and 1,632.
+
+Spare cells
+-----------
+
+The wear revision's layout holds 194 groups of spare cells for changes that touch only the
+metal and via layers (doc/specification.rst, section Spare cells). The base holds none.
+``make views`` writes ``build/views/wear/spares.csv`` from a query of the final database. It
+finds the spares by their connections: every input driven by a tie cell, and no load on any
+output, and each tie cell that drives only spares or nothing. Each row gives the instance,
+the cell, the x and y of its lower left corner in um, its orientation and its placement
+status (FIRM). A group's cells share the name prefix ``spare_gNNN_``, and its tie-low cell
+``spare_gNNN_tielo_0`` drives the tie net ``spare_gNNN_tie``. ``make check-views`` holds the
+list to what the flow inserted (``scripts/check_spares.py``), and ``runs/layout_wear.png``
+marks the groups in yellow.
+
+A metal-only change to the wear revision goes like this:
+
+1. Synthesize the changed RTL and prove it against the released netlist's logic, to find
+   the gates and registers that change. Look first for a change without a spare, such as
+   swapping two multiplexer inputs for an inverted select. Then, for each new cell, pick
+   the spare of that kind nearest the change, in Manhattan distance, from ``spares.csv``.
+2. On the wear revision's final database, as a scripted stage of its own, start an
+   incremental global route. Take each chosen spare's inputs off the tie net and onto the
+   change's nets, and connect its outputs. The tie net is dont_touch, so clear that first.
+   For a spare flop, also connect:
+
+   - CLK to the leaf net of the clock tree that clocks the stage's own flops, behind the
+     same clock gate, and for a flop that joins a chain, the leaf of its chain
+     neighbours. Never take the leaf of a port register;
+   - RESET_B to the synchronized reset that the stage's own flops use, or to the group's
+     tie-high cell for a flop without reset, such as one that drives a macro pin;
+   - SCD to the previous flop's Q and SCE to the scan enable's tree, and the next flop's
+     SCD to its Q, so that it joins a chain.
+
+   Destroy the wires of every touched net, end the incremental global route, and route in
+   detail. Leave the fill cells in place: removing and placing them again would change the
+   front-end layers. On a long ECO net, connect the group's antenna diode beside the gate.
+3. No cell is added, moved or resized: every cell of the changed database keeps the
+   released one's master and place. Prove the new netlist equal to the changed RTL, and run
+   the whole sign-off with the release bars. It times hold at both corners and in both
+   modes, so it covers the paths that a rewire shortens and the sinks of a leaf that a
+   spare flop joins. The change must keep hold at +0.074 ns or more.
+4. Compare the front-end layers of the released and the changed GDS, layer by layer, with
+   no difference allowed. The change's record lists the spares that it used, since
+   ``scripts/check_spares.py`` then finds them no longer spare.
+
+Such a change redraws only Metal1 to Metal5 and Via1 to Via4, the layers of the signal
+routing and of the cells' pins. The front-end layers do not change: wells, active,
+implants, gate poly and contacts. Neither do TopVia1, TopMetal1, TopVia2 and TopMetal2,
+which carry the power grid and the supply pins. So a metal-only change needs new masks for
+those nine layers only. The layout has no metal fill that a change would move, and the top
+level must not fill over the block.
+
+Each spare flop that joins a chain makes that chain one flop longer, so the tester's chain
+order and its scan patterns must be generated again. The spares' own inputs are tied, so
+their stuck-at faults cannot be tested, and a fault coverage of the block leaves out its
+3,114 spare cells.

@@ -425,7 +425,8 @@ is bounded by a maximum delay of one core period.
 
 In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift
 mode ``shift`` both are 1, ``clk`` and ``pclk`` are driven in phase at 25 MHz, and the
-resets are held inactive. Every flop is a scan flop, in eight chains balanced within 10%.
+resets are held inactive. Every flop is a scan flop, in eight chains balanced within 10%,
+but for the wear revision's unused spare flops (section Spare cells).
 The ``pclk`` flops end chain 7 behind a lockup latch. No chain ends on a synchronizer's
 first stage. Clock gates with a test enable serve the matcher, the triangulation and
 rotation pipeline, the roll filter, the candidate lists, the track table and the
@@ -449,7 +450,8 @@ The wear revision is the final RTL drop. It adds the measurement of contact-wire
 changes nothing else: every port, SRAM, register and field of the base keeps its address,
 reset value and meaning, and a point word differs from the base's only in bits 57:48 and
 58, which the base leaves 0. It is built as a patch on the frozen base (``eco/``) and laid
-out from the base's routed database in the same outline.
+out in the frame of the base's routed database: the same outline, rows, pins, macros,
+blockages and grid, with its own placement and routing of the cells.
 
 Measure. The pantograph wears a flat face into the underside of the contact wire. That
 face reflects the illumination straight back to the upward-looking cameras, so the wire's
@@ -706,7 +708,8 @@ hold repair 17,377 um2 (1,416 cells) and tie cells 6,924 um2. Release 1.1 repair
 with 0.15 ns on every endpoint and placed 2,572 hold cells (26,775 um2), most of them on
 scan shift and list copy paths whose hold was already met at the base's margin. The
 fourth pass keeps the base's 0.1 ns and gives only the SRAM inputs 0.1 ns more, which
-halved the hold cells. Release 1.1's routed layout had a placed share of 61.0%.
+halved the hold cells. Release 1.1's routed layout had a placed share of 61.0%. The spare
+cells of release 1.3 bring the placed share to 58.0% (section Spare cells).
 
 The peak detector's lookahead adds four cycles of latency and the matcher fold 14, so the
 testbench's ``latency`` run gives 90 cycles against the limit of 112, and the line rate
@@ -718,30 +721,33 @@ Spare cells
 The wear measurement awaits the rail operator's acceptance of its method, so a change to
 the wear logic after the masks are made is likely. The wear revision's layout therefore
 holds groups of spare cells, with which such a change is made in the metal and via layers
-alone. The base holds none: its database is the frozen start of every revision. The
-figures of this section come from ``scripts/spare_pitch.py`` (delays and leakage, from the
-kit's Liberty and the flow's wire RC) and from ``scripts/check_spares.py`` on the layout
-of run 17 (distances, counts).
+alone. The base holds none: its database is the frozen start of every revision. The delays
+and leakage below come from ``scripts/spare_pitch.py`` (the kit's Liberty and the flow's
+wire RC). The distances and slacks come from ``scripts/check_spares.py`` on the layout of
+run 17, with that run's sign-off timing.
 
-Kinds. A group holds fifteen spare cells and one tie-low cell, 215.9 um2:
+Kinds. A logic group holds fourteen spare cells and one tie-low cell, 139.7 um2. A full group
+adds a buffer, a delay cell and two flops, 292.1 um2:
 
-======================== ===== ========== ===================================================
-Cell                     Count Area (um2) What a change uses it for
-======================== ===== ========== ===================================================
-``sg13g2_nand2_1``       2     14.5       a term added to a compare or an enable
-``sg13g2_nor2_1``        2     14.5       the same, in the other polarity
-``sg13g2_inv_1``         2     10.9       an inverted select, enable or compare result
-``sg13g2_xor2_1``        1     14.5       an equality bit, a sum bit, a conditional inversion
-``sg13g2_xnor2_1``       1     14.5       the same, in the other polarity
-``sg13g2_mux2_1``        1     18.1       a changed selection in a width unit
-``sg13g2_a21oi_1``       1     9.1        a carry or a compare step (AND-OR, inverted)
-``sg13g2_o21ai_1``       1     9.1        the same (OR-AND, inverted)
-``sg13g2_buf_2``         1     9.1        a restored slew
-``sg13g2_buf_4``         1     14.5       an ECO net longer than about 50 um
-``sg13g2_dlygate4sd3_1`` 1     16.3       hold on a short ECO path (0.28 ns at fast)
-``sg13g2_sdfrbpq_1``     1     63.5       an added register or pipeline stage
-``sg13g2_tielo``         1     7.3        holds every input of the group
-======================== ===== ========== ===================================================
+======================== ===== ===== ========== ==================================================
+Cell                     Logic Full  Area (um2) What a change uses it for
+======================== ===== ===== ========== ==================================================
+``sg13g2_nand2_1``       2     2     7.3        a term added to a compare or an enable
+``sg13g2_nor2_1``        2     2     7.3        the same, in the other polarity
+``sg13g2_inv_1``         2     2     5.4        an inverted select, enable or compare result
+``sg13g2_xor2_1``        1     1     14.5       an equality bit, a sum bit, a conditional inversion
+``sg13g2_xnor2_1``       1     1     14.5       the same, in the other polarity
+``sg13g2_mux2_1``        1     1     18.1       a changed selection in a width unit
+``sg13g2_a21oi_1``       1     1     9.1        a carry or a compare step (AND-OR, inverted)
+``sg13g2_o21ai_1``       1     1     9.1        the same (OR-AND, inverted)
+``sg13g2_buf_4``         1     1     14.5       a long ECO net, after a gate of weak drive
+``sg13g2_tiehi``         1     1     7.3        a constant 1, the reset pin of a flop without reset
+``sg13g2_antennanp``     1     1     5.4        a diode on a long ECO net
+``sg13g2_buf_2``         0     1     9.1        a restored slew
+``sg13g2_dlygate4sd3_1`` 0     1     16.3       hold on a short ECO path (0.28 ns at fast)
+``sg13g2_sdfrbpq_1``     0     2     63.5       an added register or pipeline stage
+``sg13g2_tielo``         1     1     7.3        holds every input of the group
+======================== ===== ===== ========== ==================================================
 
 The delay cell is there because hold at the fast corner is the wear revision's thinnest
 margin. The spare flop is ``sg13g2_sdfrbpq_1``, the scan flop with reset that every flop
@@ -749,26 +755,29 @@ of the design is. An added register is then the same cell as its neighbours, wit
 timing, and it can join a scan chain by metal alone. Its SCD takes the previous flop's Q,
 its Q feeds the next flop's SCD, and its SCE goes to the nearest net of the scan enable's
 tree. That chain grows by one flop, 1,632 to 1,633, which is still within the 10% balance,
-and the tester's chain order changes. A plain ``sg13g2_dfrbpq_1`` would save 14.5 um2 a
-group (7% of it). But an added register would then sit outside every chain, untested by
+and the tester's chain order changes. A plain ``sg13g2_dfrbpq_1`` would save 29 um2 a full
+group (10% of it). But an added register would then sit outside every chain, untested by
 scan, and it would break the rule that every flop is a scan flop.
 
 Count and pitch. The groups stand on three square grids, taken in this order:
 
-============ ======= ===============================================================
-Grid         Pitch   Region
-============ ======= ===============================================================
-``width``    75 um   the width units of both peak detectors (edge searches, their
-                     dividers, the width stages and the widths of the list)
-``wear``     150 um  the wear arithmetic in triangulation (captured and requested
-                     widths, spreads, scaled product, point wear) and the rotation
-                     stage's compare with its limit
-``core``     300 um  the whole core
-============ ======= ===============================================================
+========= ===== ======= ==========================================================
+Grid      Group Pitch   Regions
+========= ===== ======= ==========================================================
+``wear``  full  150 um  the width units of each peak detector (edge searches with
+                        their dividers, the width stages, the widths of the list),
+                        the wear arithmetic in triangulation (captured and
+                        requested widths, spreads, scaled product, point wear),
+                        the rotation compare, and the limit and pending registers
+``tight`` logic 65 um   the width units of each peak detector, and the wear product in
+                        triangulation (scaled product, height and interpolation
+                        spreads)
+``core``  logic 350 um  the whole core
+========= ===== ======= ==========================================================
 
-A region is the middle 90%, in x and in y, of the registers that its pattern names in
-``eco/wear_config.mk``, after global placement. Each grid's lattice is centred on its
-region. A lattice point takes a group if all of these hold:
+Each region is one unit: the middle 90%, in x and in y, of the registers that its pattern
+names in ``eco/wear_config.mk``, after global placement. Each grid's lattice is centred on
+its region. A lattice point takes a group if all of these hold:
 
 * The group, grown by 10 um, lies inside the core.
 * The grown group is clear of every macro's 20 um halo, every placement blockage and the
@@ -779,78 +788,135 @@ region. A lattice point takes a group if all of these hold:
 * Its two rows hold it.
 * It lies at least half the grid's pitch (Manhattan) from every group taken before.
 
-Where the lattice point fails, the nearest place within a third of the pitch that passes
-takes it. The gaps between outq and cal1 and between cal0 and cal1 are each about 150 um
-wide outside the halos. They hold rotation and triangulation, and they are not channels by
-this rule.
+Where the lattice point fails, the nearest place within a sixth of the pitch that passes
+takes it, and where none does, the point stays empty. The gaps between outq and cal1 and
+between cal0 and cal1 are each about 150 um wide outside the halos. They hold rotation and
+triangulation, and they are not channels by this rule. The XOR, XNOR and multiplexer stand
+in the middle of their row, within 4 um of the group's centre.
 
-A change point at Manhattan distance d from a group gets two new nets of length d: one
-from the source to the spare cell, and one from the spare cell back to the sink. With the
-flow's signal wire (2.07 ohm and 0.173 fF per um) and a ``sg13g2_a22oi_1`` source, the
-change adds at the slow corner (ns):
+A change point at Manhattan distance d from a spare gets two new nets of length d: one
+from the source to the spare cell, and one from the spare cell back to the sink. The source
+net is a new branch of an existing net, so the source's other sinks lose the source's part
+of the delay too. With the flow's signal wire (2.07 ohm and 0.173 fF per um) and a
+``sg13g2_a22oi_1`` source, the change adds at the slow corner (ns):
 
-================ ======= ======= ======= ======= ======= =======
-Spare cell       25 um   50 um   75 um   100 um  150 um  300 um
-================ ======= ======= ======= ======= ======= =======
-``nand2_1``      0.194   0.275   0.357   0.438   0.589   1.029
-``xor2_1``       0.295   0.378   0.463   0.546   0.710   1.208
-``mux2_1``       0.311   0.375   0.440   0.504   0.624   0.984
-``buf_4``        0.254   0.303   0.353   0.401   0.497   0.793
-================ ======= ======= ======= ======= ======= =======
+==================== ======= ======= ======= ======= ======= ======= =======
+Spare cell           25 um   50 um   65 um   75 um   100 um  150 um  300 um
+==================== ======= ======= ======= ======= ======= ======= =======
+``nand2_1``          0.194   0.275   0.324   0.357   0.438   0.589   1.029
+``nor2_1``           0.223   0.310   0.362   0.397   0.484   0.650   1.148
+``inv_1``            0.159   0.232   0.276   0.306   0.378   0.510   0.889
+``xor2_1``           0.295   0.378   0.429   0.463   0.546   0.710   1.208
+``xnor2_1``          0.275   0.349   0.394   0.424   0.498   0.642   1.081
+``mux2_1``           0.311   0.375   0.414   0.440   0.504   0.624   0.984
+``a21oi_1``          0.235   0.322   0.374   0.409   0.495   0.662   1.160
+``o21ai_1``          0.275   0.367   0.423   0.460   0.552   0.731   1.268
+``buf_4``            0.254   0.303   0.333   0.353   0.401   0.497   0.793
+``nand2_1``, buf_4   0.380   0.430   0.459   0.479   0.528   0.623   0.919
+``inv_1`` to 16 S    0.586   0.650   0.690   0.716   0.780   0.907   1.297
+==================== ======= ======= ======= ======= ======= ======= =======
 
-Static timing of run 16's routed database, with that run's parasitics at the slow corner,
-gives these worst slacks for the wear paths:
+The last row is an inverter that drives the select pins of a 16-bit multiplexer word
+directly. No width path allows that, so an inverted select is made first by swapping the
+A0 and A1 nets of each multiplexer, or by taking the complement that the netlist already
+has. Failing that, the inverter goes at the root of the select's buffer tree, where it
+sees one sink (the ``inv_1`` row). A ``buf_4`` after a gate pays off only beyond about
+150 um.
+
+Static timing of run 16's routed database, the last without spares, with that run's
+parasitics at the slow corner, gives these worst slacks for the wear paths:
 
 * The width units: +0.537 ns from their registers and +0.594 ns into them. These are also
   the worst paths of the block.
-* The wear arithmetic in triangulation: +1.797 ns and +2.487 ns.
+* The wear arithmetic in triangulation, without the product: +1.797 ns and +2.487 ns.
 * The rotation compare: +2.658 ns and +3.809 ns.
 
-In a square lattice of pitch P, no point is more than P from a lattice point. The pitches
-follow from that:
+The pitches follow from these slacks:
 
-* ``width`` (75 um). The slowest spare cell, the XOR, adds 0.463 ns at 75 um. That leaves
-  +0.074 ns on the worst width path. At 100 um the XOR would add 0.546 ns and miss.
-* ``wear`` (150 um). A change adds at most 0.710 ns, against 1.797 ns of slack.
-* ``core`` (300 um). This serves the rest of the core, where no change is planned. At
-  300 um a change adds about 1.0 to 1.2 ns, so the farthest point takes a change only on
-  a path with that much slack. A nearer group, a ``buf_4`` on the long net, or a source
-  of more drive does better.
+* ``tight`` (65 um). Under this lattice, with a point moved by at most a sixth of the
+  pitch and the XOR within 4 um of its group's centre, a register lies within about 80 um
+  of an XOR. The XOR then adds 0.48 ns, or 0.50 ns with 5% for on-chip variation. That
+  leaves +0.03 ns on run 16's worst width path. At 75 um the XOR would have added 0.54 ns
+  with variation and missed.
+* ``wear`` (150 um). A change adds at most about 0.8 ns, against 1.797 ns of slack. In a
+  first layout with spares the wear product (scaled product and its spreads) read only
+  +0.64 ns, so it was given the tight grid too.
+* ``core`` (350 um). This serves the rest of the core, where no change is planned, among it
+  the widths that the pair selector holds and that the matcher passes on. At 350 um a
+  change adds about 1.2 to 1.4 ns.
 
-On run 17 every register of the width regions lies within 75 um of a group (95% within
-64 um). The wear regions' registers lie within 107 um (95% within 95 um). The farthest
-point of the rows is 313 um from a group, and 95% of the rows' points lie within 217 um.
+Run 17's layout holds the spares, and its own timing is the one that a change meets. There
+the block's worst setup slack at the slow corner is +0.599 ns, a width register's +0.741 ns
+and the wear product's +0.970 ns. ``scripts/check_spares.py`` takes each register of a
+region and the nearest spare of each kind. It gives the distance within which 95% of the
+registers and all of them lie. With ``--slack`` it also gives the least slack that a change
+through that spare leaves, with 5% added to the change's delay:
+
+=============================== ===== ========== ========== ========== =============
+Region                          Regs  NAND (um)  XOR (um)   Flop (um)  Left, XOR (ns)
+=============================== ===== ========== ========== ========== =============
+width units, peak detector 0    369   75 / 119   77 / 123   131 / 158  +0.265
+width units, peak detector 1    369   63 / 93    64 / 88    130 / 147  +0.379
+wear product in triangulation   44    59 / 76    58 / 72    188 / 220  +0.487
+triangulation wear arithmetic   246   96 / 190   99 / 186   188 / 525  +0.487
+rotation compare                33    75 / 91    78 / 94    92 / 96    +2.164
+limit and pending registers     11    35 / 36    41 / 46    35 / 59    +3.242
+pair selector widths            128   218 / 236  222 / 235  324 / 347  +5.685
+matcher result widths           16    222 / 312  226 / 307  437 / 444  +0.464
+=============================== ===== ========== ========== ========== =============
+
+So a change of one gate level through the nearest spare, of any kind, leaves positive setup
+slack on every register of these regions in run 17. The least is on
+``u_peak0.right_search_a``, the edge search's divider, at 113 um from the nearest XOR. The
+farthest point of the rows is 412 um from a group, at (1620, 1455) between hist0 and
+cal0, and 95% of the rows' points lie within 277 um. A change there is served only on a
+path with about 1.6 ns of slack.
+
+Capacity. A change of a few bits is served. Within 150 um of 95% of the width registers
+stand at least eight NAND, four XOR, four multiplexer cells and two flops, and within
+150 um of every rotation compare register at least three NAND cells and two flops. The
+wear product has two XOR and two multiplexer cells within 150 um of each register, and its
+nearest flops lie 188 to 220 um away. A stage of more than two bits, such as the 10-bit
+wear value with the point word that carries it, is not served: it needs a revision of the
+base layers. Each RTL change in a width unit lands twice, once in each peak detector, and
+the two detectors have their own groups.
 
 Hold at the fast corner. An ECO net only lengthens the path that it lies on. At fast the
-same changes add 0.077 ns (a NAND gate at 25 um) to 0.504 ns (an XOR gate at 300 um), so
-the changed path's hold slack grows. No spare shortens a path. The hold risks of a change
-lie at an added flop:
+same changes add 0.077 ns (a NAND gate at 25 um) to 0.541 ns (an OAI gate at 300 um), so
+the changed path's hold slack grows. A rewire without a spare, such as an input swap, can
+shorten a path, so the change's sign-off times hold on every path that it touches. The
+hold risks of a change lie at an added flop:
 
 * Its data may come straight from a neighbouring flop. The group's delay cell then adds
   0.28 ns at fast.
-* Its clock pin joins a leaf net of the tree. The tree has 3,182 leaf nets of about four
-  sinks each, 2,366 of them driven by ``sg13g2_buf_2``, so one passes within about 30 um
-  of any point.
+* Its clock pin joins a leaf net of the tree. It takes the leaf of the stage's own flops,
+  which sit behind the same clock gate, and for a flop that joins a chain, the leaf of its
+  chain neighbours. That leaf lies within the distance from the group to those flops.
 
-On a ``buf_2`` leaf the added wire and pin delay that leaf's sinks by 8 ps at fast and
-17 ps at slow for 25 um, and by 12 ps and 28 ps for 50 um. On a ``buf_8`` leaf the delays
-are 2 to 7 ps. The spare flop itself arrives up to 1 ps after those sinks. So the clock
-tree's skew grows by at most that much where the leaf was the latest. Hold into the leaf's
-other sinks loses as much at fast, and setup from them loses as much at slow. A change
-therefore takes a leaf whose sinks hold at least 15 ps of hold slack above the release bar
-of +0.074 ns, and its sign-off run shows the new figures.
+On a ``buf_2`` leaf, which drives 2,366 of the tree's 3,182 leaf nets, the added wire and
+pin delay the leaf's sinks by 8 ps at fast and 17 ps at slow for 25 um, and by 12 ps and
+28 ps for 50 um. On a ``buf_8`` leaf they are 2 to 7 ps. The spare flop itself arrives up
+to 1 ps after those sinks. So the tree's skew grows by at most that much where the leaf
+was the latest. Hold into the leaf's other sinks loses as much, and setup from them loses
+as much at slow. The change must keep, on every sink of the leaf, hold of at least
++0.074 ns at both corners and in both modes and setup of at least 0 at slow. The +0.074 ns
+is release 1.1's worst hold, which every later release keeps. A leaf that clocks a port
+register is not taken, because the port budgets follow the tree.
 
-Area. Run 17 placed 143 groups: 94 on the width grid, 24 on the wear grid and 25 on the
-core grid. That is 2,288 cells and 30,876 um2, 1.95% of the routed cell area. The placed
-share is 57.5%, against the 58.8% that section Floorplan allows. Spares come after
-synthesis, so utilization by the rule of section Size of the wear revision stays at
-52.20%.
+Area. Run 17 placed 194 groups: 51 full groups on the wear grid, 130 logic groups on the
+tight grid and 13 on the core grid. That is 3,114 cells and 34,876 um2, 2.2% of the routed
+cell area, a little above the customary 1 to 2%, because the tight grid serves every wear
+path with less than 1 ns of slack. The placed share is 58.0%, against the 58.8% that
+section Floorplan allows. Spares come after synthesis, so utilization by the rule of
+section Size of the wear revision stays at 52.20%.
 
 Leakage. Sign-off's power check runs the workload at the typical corner (1.20 V, 25 C).
-There a group leaks 3.0 nW, the library's mean over states, and 3.6 nW in its worst states.
-The 143 groups leak 0.43 uW (0.51 uW at most), against 20.7 uW of leakage and 28.7 mW in
-all in run 16. That is 2.1% of the leakage and 0.0015% of the power. At the slow corner
-they leak 1.9 uW. The spares do not switch, so they add no other power.
+There a logic group leaks 1.8 nW and a full group 3.8 nW, by the library's mean over
+states. The spares hold one state, every input low and each flop in reset, and the
+largest state value of each cell bounds it. The 194 groups leak 0.45 uW (0.55 uW at most),
+against 21.3 uW of leakage and 29.0 mW in all in run 17. That is 2.1% of the leakage and
+0.0016% of the power. At the slow corner they leak 1.9 uW. The spares do not switch, so
+they add no other power.
 
 How they are kept:
 
@@ -863,8 +929,9 @@ How they are kept:
   ``sg13g2_tielo``. For the flop these are D, CLK, RESET_B, SCD and SCE. The outputs have
   no net. With RESET_B held low the spare flop holds 0, so gate-level simulation sees no
   X there, and no spare switches.
-* Removal and repair. The gates, the tie cell and the tie net are dont_touch in the
-  database, so nothing resizes, buffers or removes them.
+* Removal and repair. The gates, the tie cells and the tie net are dont_touch in the
+  database, so nothing resizes, buffers or removes them, and no other net can be joined
+  to the tie net.
 * The flop. It is not dont_touch, because the tree builder stops on a dont_touch flop.
   FIRM keeps it in its place. Its clock pin is on the tie net, so no clock reaches it and
   the tree builder has no sink to take there. Repair has no timed path through it, so it
@@ -874,20 +941,24 @@ How they are kept:
   a chain, except a flop named as a spare whose every input is on its group's tie net and
   whose outputs are open. ``flow/checks.tcl`` accepts an unclocked register only for such
   a flop.
+* Hold after routing. The flow repairs hold against estimated wires. ``eco/hold_eco.tcl``
+  then mends, on the routed layout, every end that sign-off's own parasitics put under
+  +0.085 ns at the fast corner, without moving any other cell (runs/16_spare_cells.rst).
 * After routing. ``make views`` writes ``spares.csv`` beside the wear revision's views,
   from a query of the final database that finds spare cells by their connections.
   ``scripts/check_spares.py`` holds that list to what ``eco/spares.tcl`` inserted: the same
-  cells with the same masters, places and orientations, still FIRM, the planned kinds in
-  every group, inputs on the tie net, outputs open, and no cell in a halo or the keep-out.
-* The checks stay clean:
+  cells with the same masters, places and orientations, still FIRM, the cells of one kind
+  in every group, inputs on the tie net, outputs open, and no cell in a halo or the
+  keep-out.
+* The checks stay clean. Release 1.3's sign-off runs all of them on the layout with
+  spares, with no entry for the spares (runs/16_spare_cells.rst and
+  runs/17_release_1_3.rst):
 
-  - Equivalence: no spare reaches an output or a register, so the logic compared is
-    unchanged.
+  - Equivalence compares the final netlist with the RTL. The spare flops feed nothing, so
+    no output or register of the RTL depends on them.
   - LVS: the spares, tie cells and tie nets are in the netlist and in the layout alike.
   - Scan shift: the chains are unchanged.
   - Four-state: this check simulates the RTL, which has no spares. The scan shift
     simulation of the routed netlist holds the spare flops at 0.
-
-  Release 1.3 runs all of them on the layout with spares (runs/17_release_1_3.rst).
 
 A metal-only change and the masks that it changes are in doc/integration.rst.

@@ -20,16 +20,16 @@ pantin_cgp_wear,bench_latency_cycles,90
 pantin_cgp_wear,bench_line_cycles,2048
 pantin_cgp_wear,bench_traffic_from_ns,514691
 pantin_cgp_wear,bench_traffic_to_ns,788855
-pantin_cgp_wear,cell_area_um2,1.55284e+06
+pantin_cgp_wear,cell_area_um2,1.59449e+06
 pantin_cgp_wear,core_area_um2,3.56426e+06
 pantin_cgp_wear,die_area_um2,3.64692e+06
 pantin_cgp_wear,excepted_endpoints,284
 pantin_cgp_wear,exceptions,12
-pantin_cgp_wear,hold_slack_ns,0.078975
+pantin_cgp_wear,hold_slack_ns,0.086969
 pantin_cgp_wear,max_delays_ns,8.333
 pantin_cgp_wear,period_ns,8.333
-pantin_cgp_wear,power_mw,28.74
-pantin_cgp_wear,setup_slack_ns,0.537288
+pantin_cgp_wear,power_mw,29.0276
+pantin_cgp_wear,setup_slack_ns,0.599494
 pantin_cgp_wear,synth_cells,77037
 pantin_cgp_wear,timed_endpoints,65563
-pantin_cgp_wear,wire_length_um,4.49076e+06
+pantin_cgp_wear,wire_length_um,4.51756e+06
