@@ -35,5 +35,6 @@ export SPARE_GRIDS = \
     wear 150 full {{^u_peak0\.($(PEAK_WIDTH))} {^u_peak1\.($(PEAK_WIDTH))} \
                    {^u_triangulate\.(capture_width|macro_width|request_width|point_wear|product_scaled|[a-z]+_spread)} \
                    {^u_rotate\.(active_limit|line_start|partial_w|sum_w)} {^u_regs\.wear_}} \
-    width 65 logic {{^u_peak0\.($(PEAK_WIDTH))} {^u_peak1\.($(PEAK_WIDTH))}} \
-    core 300 logic core
+    tight 65 logic {{^u_peak0\.($(PEAK_WIDTH))} {^u_peak1\.($(PEAK_WIDTH))} \
+                    {^u_triangulate\.(product_scaled|height_spread|interpolate_spread)}} \
+    core 350 logic core
