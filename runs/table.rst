@@ -26,6 +26,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 14   f223548, wear pass 4    GDS              +0.537    0        +0.079    2          0       2,218,841       ``14_matcher_fold.rst``
 15   fe36fa2, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``15_release_1_2.rst``
 16   fe36fa2, wear release   GDS              +0.537    0        +0.079    2          0       2,218,841       ``15_release_1_2.rst``
+17   9b8e4d0, wear spares    GDS              +0.599    0        +0.087    3          0       2,260,494       ``16_spare_cells.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -50,3 +51,7 @@ with ``--record`` that renewed the wear rows of runs/signoff.csv. It failed only
 scan chain 7 now ends on ``prdata[24]``. The entry was mended and the check passed alone.
 Runs 15 and 16 are release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
 ``fe36fa2``, whose base equals runs 7, 9 and 12 and whose wear revision equals run 14.
+Run 17 is the wear revision with its 194 spare groups and the hold repair on the routed layout
+against sign-off's parasitics (flow variant ``wear_eco``), judged by a whole sign-off run with
+``--record`` that renewed the wear rows of runs/signoff.csv. Its overflow and router DRC are
+those of the routed layout before that repair, whose own detailed route left no violation.
