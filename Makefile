@@ -209,6 +209,11 @@ check-views:
 	$(PYTHON) scripts/check_abstract.py --views build/views/base build/views/wear --config flow/config.mk \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) || status=1; \
+	$(PYTHON) scripts/check_spares.py --list build/views/wear/spares.csv --inserted $(WEAR)/global_place.def \
+	    --def build/views/wear/pantin_cgp.def --floorplan $(WEAR)/floorplan.def --config eco/wear_config.mk \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	    --slack $(WEAR_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv --platform $(PLATFORM_DIR) \
+	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' || status=1; \
 	exit $$status
 
 # the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.

@@ -761,19 +761,19 @@ scan, and it would break the rule that every flop is a scan flop.
 
 Count and pitch. The groups stand on three square grids, taken in this order:
 
-========= ===== ======= ==========================================================
+========= ===== ======= ==============================================================
 Grid      Group Pitch   Regions
-========= ===== ======= ==========================================================
+========= ===== ======= ==============================================================
 ``wear``  full  150 um  the width units of each peak detector (edge searches with
                         their dividers, the width stages, the widths of the list),
                         the wear arithmetic in triangulation (captured and
                         requested widths, spreads, scaled product, point wear),
                         the rotation compare, and the limit and pending registers
-``tight`` logic 65 um   the width units of each peak detector, and the wear product in
-                        triangulation (scaled product, height and interpolation
+``tight`` logic 65 um   the width units of each peak detector, and the wear product
+                        in triangulation (scaled product, height and interpolation
                         spreads)
 ``core``  logic 350 um  the whole core
-========= ===== ======= ==========================================================
+========= ===== ======= ==============================================================
 
 Each region is one unit: the middle 90%, in x and in y, of the registers that its pattern
 names in ``eco/wear_config.mk``, after global placement. Each grid's lattice is centred on
@@ -821,7 +821,7 @@ directly. No width path allows that, so an inverted select is made first by swap
 A0 and A1 nets of each multiplexer, or by taking the complement that the netlist already
 has. Failing that, the inverter goes at the root of the select's buffer tree, where it
 sees one sink (the ``inv_1`` row). A ``buf_4`` after a gate pays off only beyond about
-150 um.
+200 um.
 
 Static timing of run 16's routed database, the last without spares, with that run's
 parasitics at the slow corner, gives these worst slacks for the wear paths:
@@ -834,16 +834,16 @@ parasitics at the slow corner, gives these worst slacks for the wear paths:
 The pitches follow from these slacks:
 
 * ``tight`` (65 um). Under this lattice, with a point moved by at most a sixth of the
-  pitch and the XOR within 4 um of its group's centre, a register lies within about 80 um
-  of an XOR. The XOR then adds 0.48 ns, or 0.50 ns with 5% for on-chip variation. That
-  leaves +0.03 ns on run 16's worst width path. At 75 um the XOR would have added 0.54 ns
-  with variation and missed.
+  pitch, no point dropped and the XOR within 4 um of its group's centre, a register lies
+  within about 80 um of an XOR. The XOR then adds 0.48 ns, or 0.50 ns with 5% for on-chip
+  variation. That leaves +0.03 ns on run 16's worst width path. At 75 um the XOR would have
+  added 0.54 ns with variation and missed.
 * ``wear`` (150 um). A change adds at most about 0.8 ns, against 1.797 ns of slack. In a
   first layout with spares the wear product (scaled product and its spreads) read only
   +0.64 ns, so it was given the tight grid too.
 * ``core`` (350 um). This serves the rest of the core, where no change is planned, among it
   the widths that the pair selector holds and that the matcher passes on. At 350 um a
-  change adds about 1.2 to 1.4 ns.
+  change adds about 1.2 to 1.5 ns.
 
 Run 17's layout holds the spares, and its own timing is the one that a change meets. There
 the block's worst setup slack at the slow corner is +0.599 ns, a width register's +0.741 ns
@@ -865,11 +865,13 @@ pair selector widths            128   218 / 236  222 / 235  324 / 347  +5.685
 matcher result widths           16    222 / 312  226 / 307  437 / 444  +0.464
 =============================== ===== ========== ========== ========== =============
 
-So a change of one gate level through the nearest spare, of any kind, leaves positive setup
-slack on every register of these regions in run 17. The least is on
+Where lattice points were dropped, along the halos and at the edges of a region, a
+register lies farther than the bound, up to 123 um from an XOR in peak detector 0. Even so,
+a change of one gate level through the nearest NAND, XOR or multiplexer leaves positive
+setup slack on every register of these regions in run 17. The least is on
 ``u_peak0.right_search_a``, the edge search's divider, at 113 um from the nearest XOR. The
-farthest point of the rows is 412 um from a group, at (1620, 1455) between hist0 and
-cal0, and 95% of the rows' points lie within 277 um. A change there is served only on a
+farthest point of the rows is 412 um from a group, at (1620, 1455) just below cal0's halo,
+and 95% of the rows' points lie within 277 um. A change there is served only on a
 path with about 1.6 ns of slack.
 
 Capacity. A change of a few bits is served. Within 150 um of 95% of the width registers

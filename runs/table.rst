@@ -27,6 +27,8 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 15   fe36fa2, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``15_release_1_2.rst``
 16   fe36fa2, wear release   GDS              +0.537    0        +0.079    2          0       2,218,841       ``15_release_1_2.rst``
 17   9b8e4d0, wear spares    GDS              +0.599    0        +0.087    3          0       2,260,494       ``16_spare_cells.rst``
+18   9b8e4d0, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``17_release_1_3.rst``
+19   9b8e4d0, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``17_release_1_3.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -55,3 +57,5 @@ Run 17 is the wear revision with its 194 spare groups and the hold repair on the
 against sign-off's parasitics (flow variant ``wear_eco``), judged by a whole sign-off run with
 ``--record`` that renewed the wear rows of runs/signoff.csv. Its overflow and router DRC are
 those of the routed layout before that repair, whose own detailed route left no violation.
+Runs 18 and 19 are release 1.3: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+``9b8e4d0``, whose base equals runs 7, 9, 12 and 15 and whose wear revision equals run 17.
