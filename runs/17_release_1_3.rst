@@ -63,6 +63,13 @@ wear       862     0         2,904 s
 Each run's ``gds/wires`` and ``gds/cells`` items passed, so the GDS was the database's.
 Neither run timed out, and both read their reports. Details are in runs/16_spare_cells.rst.
 
+The extra-rules DRC runs of ``make drc-extra`` ended, base first::
+
+    PASS  drc          3 of 3 items passed, 2285 s
+    SIGNOFF PARTIAL pantin_cgp (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    PASS  drc          3 of 3 items passed, 2904 s
+    SIGNOFF PARTIAL pantin_cgp_wear (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
 Before and after
 ----------------
 
@@ -91,3 +98,97 @@ The wear mutant survivors are 20 and 92, argued in tb/README.rst. The release DR
 the deck's extra rules, which ``make drc-extra`` ran, and its density rules. Not run here: a
 gate-level simulation with delays, a flat timing run of a top level with the views, and a
 metal-only change through the spares.
+
+Report excerpts
+---------------
+
+The check lines of the base's sign-off run (run 18), as printed (notes left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  bench        12 of 12 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 55 s
+    PASS  placement    3 of 3 items passed, 83 s
+    PASS  antenna      1 of 1 items passed, 84 s
+    PASS  crossings    8 of 8 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  grid         7 of 7 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 162 s
+    PASS  electrical   19 of 19 items passed, 164 s
+    PASS  corners      12 of 12 items passed, 167 s
+    PASS  slack        36 of 36 items passed, 182 s
+    PASS  exceptions   3 of 3 items passed, 337 s
+    PASS  constrained  19 of 19 items passed, 338 s
+    PASS  clocks       16 of 16 items passed, 338 s
+    PASS  sdc          23 of 23 items passed, 352 s
+    PASS  macros       15 of 15 items passed, 522 s
+    PASS  power        4 of 4 items passed, 816 s
+    PASS  routing      6 of 6 items passed, 850 s
+    PASS  lvs          12 of 12 items passed, 888 s
+    PASS  drc          3 of 3 items passed, 916 s
+    PASS  gatesim      16 of 16 items passed, 924 s
+    PASS  mutants      2 of 2 items passed, 969 s
+    PASS  rtl          7 of 7 items passed, 976 s
+    PASS  ir           2 of 2 items passed, 1065 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pantin_cgp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and of the wear revision's (run 19)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 21 s
+    PASS  placement    3 of 3 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 75 s
+    PASS  antenna      1 of 1 items passed, 78 s
+    PASS  crossings    8 of 8 items passed, 166 s
+    PASS  equiv        6 of 6 items passed, 167 s
+    PASS  parasitics   3 of 3 items passed, 196 s
+    PASS  electrical   19 of 19 items passed, 198 s
+    PASS  corners      12 of 12 items passed, 216 s
+    PASS  slack        36 of 36 items passed, 221 s
+    PASS  frozen       4 of 4 items passed, 271 s
+    PASS  macros       15 of 15 items passed, 310 s
+    PASS  coverage     3 of 3 items passed, 321 s
+    PASS  exceptions   3 of 3 items passed, 392 s
+    PASS  constrained  19 of 19 items passed, 392 s
+    PASS  clocks       16 of 16 items passed, 392 s
+    PASS  sdc          23 of 23 items passed, 410 s
+    PASS  routing      6 of 6 items passed, 583 s
+    PASS  power        4 of 4 items passed, 630 s
+    PASS  lvs          12 of 12 items passed, 903 s
+    PASS  gatesim      24 of 24 items passed, 1038 s
+    PASS  mutants      2 of 2 items passed, 1054 s
+    PASS  ir           2 of 2 items passed, 1061 s
+    PASS  drc          3 of 3 items passed, 1081 s
+    PASS  rtl          7 of 7 items passed, 1318 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pantin_cgp_wear: 31 passed; not applicable: rebuilt, levels, faults
+
+The wear revision's own checks, from the same command::
+
+    scan_shift: 102 spare flops with every input on their group's tie net, off the chains
+    scan_shift: PASS
+    xprop: PASS
+    clk        all        12969    1.783    1.692    1.858    0.166  PASS (insertion <= 2.2, skew <= 0.25)
+    clock_tree: PASS
+    pass  utilization at floorplan: 1438309 um2 of cells over 2751326 um2 free is 52.3% (limit 55%)
+    pass  utilization at placed: 1594493 um2 of cells over 2751326 um2 free is 58.0% (limit 58.8%)
+    utilization: PASS 52.20% against 55%
+    compare_layouts: PASS
+    compare_views: PASS
+    compare_layouts: PASS
+    check_abstract: PASS
