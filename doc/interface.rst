@@ -89,13 +89,15 @@ Bits        Name  Content
 35          new   no track was within reach: the match was scored against the layer's start disparity
 47:36       line  camera 0's line number of the pair
 57:48       wear  base: 0. Wear revision: width of the wire at half amplitude, averaged over the two views, unsigned, 0.1 mm units, saturating at 1,023; 0 when q is 0 or neither view has a width
-58          worn  base: 0. Wear revision: 1 when wear is above WEAR_LIMIT
+58          worn  base: 0. Wear revision: 1 when wear is above WEAR_LIMIT. Wear revision, change 1: the same for a contact point, which the matcher's first pass made (the leading words of the line pair, whatever its track's layer), and 0 for a messenger point
 62:59       q     match quality, 1 to 15; 0 for a marker word, a pair with invalid geometry, or a pair computed while ``CTRL.cal_update`` was set
 63          last  last word of the line pair
 =========== ===== ===========================================================================
 
 A marker word has h, y, trk, q, wear and worn equal to 0, ``new`` set, its line number and
-``last`` set. The wear fields are defined in doc/specification.rst, section Wear revision.
+``last`` set. The wear fields are defined in doc/specification.rst, section Wear revision,
+and change 1's rule in its section Change 1. The ID register reads the same in the wear
+revision and in change 1, so the host software must know which of the two it drives.
 
 Words of one line pair leave in this order: the contact-layer pairs from right to left
 (decreasing camera 0 position), then the messenger-layer pairs from right to left. Line

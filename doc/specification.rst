@@ -528,9 +528,9 @@ of the point word is::
     elif exactly one u_c != 0:          U = min(2 * u_c, 65535)
     else:                               U = 0
     wear = min(floor(h * U / (3 * 2^18)), 1023)   (where U was formed)
-    worn = 1 if wear > WEAR_LIMIT else 0
 
-The unit is 0.1 mm, like height and stagger, and the field saturates at 1023 (102.3 mm).
+``worn`` follows the table of section Change 1, for each revision. The unit is 0.1 mm, like
+height and stagger, and the field saturates at 1023 (102.3 mm).
 D_c and U saturate to keep the products at 8 x 8 and 16 x 16 bits. Neither limit is
 reached in normal use (D_c is about 14 at the rig's scale), and at a height above 1.23 m
 a saturated U gives the saturated wear of 1023 anyway.
@@ -559,6 +559,64 @@ the cycle in which a first word enters is not seen by that line pair. The core r
 returns the shadow and the copy to their reset value 1023 and clears COMMIT[2]; a write
 cut short by the reset ends with ``pslverr`` and is not made. A line pair dropped for
 queue room sends no word through the rotation stage, so a pending set stays pending.
+
+Change 1: worn on the contact layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pantograph wears only the contact wire. The messenger wire's ridge width is its own
+diameter, not wear, so in the wear revision a messenger point can set ``worn`` at a limit
+chosen for the contact wire. The wear revision, change 1, sets ``worn`` only on points of
+the contact layer. It is made in the metal and via layers alone, from the spare cells of the
+wear revision's layout, and is signed off as the level ``pantin_cgp_wear_eco1``.
+
+================================= ================================ ================================
+Word                              Wear revision                    Wear revision, change 1
+================================= ================================ ================================
+contact point, quality 1 to 15    wear, worn = (wear > WEAR_LIMIT) wear, worn = (wear > WEAR_LIMIT)
+messenger point, quality 1 to 15  wear, worn = (wear > WEAR_LIMIT) wear, worn = 0
+point of quality 0, marker word   wear = 0, worn = 0               wear = 0, worn = 0
+================================= ================================ ================================
+
+A point's layer is the matcher pass that matched it: the first pass is the contact layer,
+and its words leave first in each line pair. The layer bit of the track table entry is not
+used, for three reasons. A point that starts a new track has no entry yet. An entry's bit
+follows the track's height against the boundary in TRACK_CFG, which a tracking error or a
+boundary write can move between the match and the compare. And the pass is what chose the
+start disparity and reach that the point was scored with. The messenger field keeps its
+measure, so a later change can give the messenger wire a limit of its own.
+
+The matcher writes the pass with each word into ``result_layer``: 0 for a word that a contact
+chain step writes and 1 for one that a messenger step writes. The bit is written with the
+word's track, so the last contact word keeps 0 while it is held for the messenger decision,
+and the marker word, which the messenger decision writes, takes 1. Triangulation takes the
+bit with the word into ``request_layer`` and moves it beside the point's information, one
+stage a cycle of its clock, through ``layer_pipe`` (14 stages) into ``point_layer``. The
+rotation stage then compares on entry as before, with the table above. The limit copy,
+COMMIT[2], the reset values and the latency do not change. A core reset clears the bit in
+every stage with the rest of the pipeline.
+
+The change adds 17 registers and five gates. Each is made from a spare of the wear
+revision's layout (section Spare cells), chosen by ``eco/wear_eco1_plan.py``:
+
+* each register from the nearest free spare flop to the register that its stage already
+  holds (``result_marker`` for ``result_layer``, ``request_info`` for ``request_layer``, the
+  stage's ``*_info`` for each bit of ``layer_pipe`` and ``point_marker`` for
+  ``point_layer``), with its clock, reset and scan enable taken from the nearest register
+  behind the same clock gate whose net has room under the fanout limit of 8;
+* ``state != CONTACT_CHAIN`` from a NOR and a NAND of the state register, near it;
+* the hold of ``result_layer`` and of ``request_layer`` from a multiplexer each, on the
+  hold nets that the result and request registers already use;
+* the compare from a multiplexer before ``partial_worn``, whose A1 input stays on its
+  group's tie-low net.
+
+The 17 flops join scan chain 5 after ``request_info[53]``, in pipeline order, which makes
+that chain 1,649 flops long against 1,631 and 1,632 for the others.
+
+Targets. The change keeps every cell of the wear revision's final database: the cells
+added, removed, moved and resized are all 0, as sign-off's ``frozen`` check counts them
+against the wear revision's final DEF, fill cells included. Setup slack must stay
+positive at the slow corner, and hold at the fast corner must be +0.074 ns or more, the
+wear revision's bar.
 
 Budgets
 ~~~~~~~
