@@ -28,6 +28,7 @@ FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcar
 
 .DEFAULT_GOAL := all
 include eco/wear.mk
+include eco/wear_eco1.mk
 
 .PHONY: layout-growth spare-checks-test revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
@@ -179,6 +180,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) wear-signoff || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
 
@@ -191,22 +193,25 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/routed.def || status=1; \
 	exit $$status
 
-# hand-off views of both revisions under build/views, from the final layouts and the sign-off runs'
-# parasitics, and the check that the wear revision's views match the base's
+# hand-off views of the three levels under build/views, from the final layouts and the sign-off runs'
+# parasitics, and the check that each revision's views match the base's
 VIEW_TOOLS = $(MAKE) --no-print-directory -f flow/handoff/views.mk LAYOUT_TOOL="$(LAYOUT_TOOL)"
 .PHONY: views check-views
 views:
 	$(VIEW_TOOLS) VIEWS=build/views/base RESULTS=$(RESULTS) SIGNOFF=$(SIGNOFF_OUT)
 	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_ECO_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT) SPARES=1
+	$(VIEW_TOOLS) VIEWS=build/views/eco1 RESULTS=$(ECO1_RESULTS) SIGNOFF=$(ECO1_SIGNOFF_OUT) SPARES=1
 
 # each check runs even if an earlier one failed; check_abstract.py holds both revisions' abstracts to what
 # the top level relies on (TopMetal2, keep-out, supply pins, OVERLAP)
 check-views:
 	status=0; \
-	$(PYTHON) scripts/compare_views.py --base build/views/base --revision build/views/wear || status=1; \
-	$(PYTHON) scripts/compare_layouts.py --base build/views/base/pantin_cgp.def --revision build/views/wear/pantin_cgp.def \
-	    || status=1; \
-	$(PYTHON) scripts/check_abstract.py --views build/views/base build/views/wear --config flow/config.mk \
+	for revision in wear eco1; do \
+	    $(PYTHON) scripts/compare_views.py --base build/views/base --revision build/views/$$revision || status=1; \
+	    $(PYTHON) scripts/compare_layouts.py --base build/views/base/pantin_cgp.def \
+	        --revision build/views/$$revision/pantin_cgp.def || status=1; \
+	done; \
+	$(PYTHON) scripts/check_abstract.py --views build/views/base build/views/wear build/views/eco1 --config flow/config.mk \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) || status=1; \
 	$(PYTHON) scripts/check_spares.py --list build/views/wear/spares.csv --inserted $(WEAR)/global_place.def \
@@ -214,6 +219,10 @@ check-views:
 	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
 	    --slack $(WEAR_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv --platform $(PLATFORM_DIR) \
 	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' || status=1; \
+	$(PYTHON) scripts/check_spares.py --list build/views/eco1/spares.csv --inserted $(WEAR)/global_place.def \
+	    --def build/views/eco1/pantin_cgp.def --floorplan $(WEAR)/floorplan.def --config eco/wear_config.mk \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	    --used $(ECO1_PLAN)/spares_used.csv || status=1; \
 	exit $$status
 
 # the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.
@@ -255,5 +264,5 @@ wear-ci: wear-src
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci
+ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci eco1-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

@@ -163,6 +163,7 @@ def main():
                         "change through the nearest spare of each kind leaves of each register's setup slack")
     parser.add_argument("--platform", help="platform folder, for the delays that --slack uses")
     parser.add_argument("--also", nargs="*", default=[], help="patterns of other registers to report as the regions")
+    parser.add_argument("--used", help="list of the spares that a metal-only change used (instance, cell)")
     args = parser.parse_args()
 
     tie = make_variable(args.config, "SPARE_TIE")[0]
@@ -187,8 +188,15 @@ def main():
 
     inserted_def = read_def(args.inserted)
     inserted = {name: c for name, c in inserted_def["components"].items() if re.match(r"spare_g\d+_", name)}
-    check(set(listed) == set(inserted),
-          f"the list names the {len(inserted)} inserted spare cells ({len(set(listed) ^ set(inserted))} differ)")
+    used = {}
+    if args.used:
+        with open(args.used) as stream:
+            used = {row["instance"]: row for row in csv.DictReader(stream)}
+        check(set(used) <= set(inserted) and not set(used) & set(listed),
+              f"the {len(used)} used spares were inserted and are off the list")
+    expected = set(inserted) - set(used)
+    check(set(listed) == expected,
+          f"the list names the {len(expected)} inserted spare cells that are left ({len(set(listed) ^ expected)} differ)")
     moved = [name for name in set(listed) & set(inserted)
              if listed[name]["cell"] != inserted[name]["master"]
              or abs(float(listed[name]["x_um"]) - inserted[name]["x"]) > 1e-3
@@ -199,7 +207,7 @@ def main():
     check(not loose, f"every spare is FIRM {sorted(loose)[:5] if loose else ''}")
 
     groups = defaultdict(Counter)
-    for name, row in listed.items():
+    for name, row in list(listed.items()) + list(used.items()):
         groups[re.match(r"(spare_g\d+)_", name).group(1)][row["cell"]] += 1
     odd = [g for g, cells in groups.items() if cells not in kinds.values()]
     census = Counter(next(k for k, v in kinds.items() if v == cells) for g, cells in groups.items() if g not in odd)

@@ -80,7 +80,17 @@ def expect(label, code, output, passes, says=None):
         failed += 1
 
 
-def check_spares(folder, listed, inserted, final):
+def write_used(folder, used):
+    path = os.path.join(folder, "used.csv")
+    with open(path, "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["instance", "cell", "role"])
+        for name, master in used:
+            writer.writerow([name, master, "test"])
+    return path
+
+
+def check_spares(folder, listed, inserted, final, used=None):
     paths = {}
     for name, writer in (("list.csv", listed), ("inserted.def", inserted), ("final.def", final)):
         paths[name] = os.path.join(folder, name)
@@ -91,7 +101,8 @@ def check_spares(folder, listed, inserted, final):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_spares.py"),
                              "--list", paths["list.csv"], "--inserted", paths["inserted.def"],
                              "--def", paths["final.def"], "--floorplan", paths["final.def"], "--config", config,
-                             "--cell-lef", CELL_LEF, SRAM_LEF], capture_output=True, text=True)
+                             "--cell-lef", CELL_LEF, SRAM_LEF] + (["--used", write_used(folder, used)] if used else []),
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -117,6 +128,19 @@ def main():
         code, output = check_spares(folder, lambda p: write_list(p, group), lambda p: write_def(p, group),
                                     lambda p: write_def(p, group, macro=(430.0, 415.0)))
         expect("group in a halo", code, output, False, "FAIL  no spare in a macro halo")
+
+        # a metal-only change that used one spare
+        used = [("spare_g000_nand2_1_0", "sg13g2_nand2_1")]
+        left = cells(drop="spare_g000_nand2_1_0")
+        final = lambda p: write_def(p, group, loaded=("spare_g000_nand2_1_0", "Y"))
+        code, output = check_spares(folder, lambda p: write_list(p, left), lambda p: write_def(p, group), final,
+                                    used=used)
+        expect("spare used by a change", code, output, True)
+        code, output = check_spares(folder, lambda p: write_list(p, left), lambda p: write_def(p, group), final)
+        expect("used spare not named", code, output, False, "FAIL  the list names the")
+        code, output = check_spares(folder, lambda p: write_list(p, group), lambda p: write_def(p, group), final,
+                                    used=used)
+        expect("used spare still listed", code, output, False, "FAIL  the 1 used spares were inserted")
 
         # the floorplan check's spare rule
         spec = importlib.util.spec_from_file_location("check_floorplan", os.path.join(ROOT, "scripts", "check_floorplan.py"))
