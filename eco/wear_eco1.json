@@ -73,7 +73,6 @@
       "+test=registers +cases=build/eco1/src/tests/cases",
       "+test=wear +cases=build/eco1/src/tests/cases",
       "+test=wear_limit +cases=build/eco1/src/tests/cases",
-      "+test=wear_widths +cases=build/eco1/src/tests/cases",
       "+test=matcher_ties +cases=build/eco1/src/tests/cases",
       "+test=wear_layers +cases=build/eco1/src/tests/cases"
     ],

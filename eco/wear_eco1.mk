@@ -49,8 +49,11 @@ $(ECO1_NETLIST): $(ECO1_SRC)/.patched
 eco1-function: $(ECO1_SRC)/.patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco1_function
 
+# sign-off's bench takes twelve runs at most: the level leaves out wear_widths, whose peak detectors
+# change 1 does not touch, and tb/run.sh runs all 13
 eco1-ci: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco1_ci
+	$(MAKE) eco1-bench
 
 # the plan: which spare makes each new register and gate, from the wear revision's final netlist and
 # spare list, and the registers that the change's synthesis adds
@@ -98,6 +101,7 @@ eco1-picture: $(ECO1_FINAL_GDS)
 eco1-signoff: $(ECO1_FINAL_GDS)
 	status=0; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) eco1-bench || status=1; \
 	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	    SCAN_FLOW_LOG="$(WEAR_LOGS)/3_3_place_gp.log $(ECO1)/eco/wear_eco1.log" SCAN_WORK=build/checks/eco1_scan_shift \
 	    || status=1; \
