@@ -400,8 +400,8 @@ timing. It found the compare case and the leakage served.
    * - S11
      - gap
      - Nothing showed that a change leaves the front-end layers alone
-     - The integration notes require a layer-by-layer comparison of the front-end layers of the released and the changed GDS, with no difference allowed, and keep the fill cells in place
-     - not run: no change has been made
+     - The integration notes keep the fill cells in place. The sign-off of a change holds it to the released layout with ``frozen`` (``base_layers``: the same cells, fill included, in the same places), and ``drc`` holds the GDS to that database
+     - run 20 (change 1, ``frozen``)
    * - S12
      - gap
      - Sign-off's own checks might flag the unclocked spare flops, and equivalence might report unmatched registers
@@ -427,3 +427,82 @@ timing. It found the compare case and the leakage served.
      - ``scripts/check_spares.py`` fails by design once a spare is used, and integration must regenerate test patterns after a flop joins a chain
      - A change's record lists the spares that it used. The integration notes say that the tester's chain order changes, and that the spares' own faults are untestable
      - doc/integration.rst
+
+Change 1 of the wear revision
+-----------------------------
+
+The change that sets ``worn`` on contact points only (doc/specification.rst, section
+Change 1) was reviewed before its layout by a reviewer who had only the requirements, the
+changed specification, interface and integration notes, and the RTL patch with the wear
+revision's RTL for context. The eight cases were worked through the RTL cycle by cycle,
+and a short simulation of the matcher alone (eight line pair shapes, three patterns of
+``result_ready``, a core reset at nine points) checked 100 words with no layer error.
+Triangulation and rotation were reasoned from the RTL and not simulated. Every case gave
+the right word: a contact point and a messenger point above the limit, one line pair
+holding both (with the held last contact word and the flushed speculative messenger
+stream), new-track points of each layer, the marker word, a limit committed mid line pair,
+a limit of 0 with a wear of 0, and a core reset between the passes. The request stage's
+hold during a second calibration read and the ``cal_update`` path keep the bit with its
+point.
+
+The review read the first form of the patch, in which the bit travelled inside each
+stage's point information. The released form moves it in a shift register of its own
+beside that information, on the same gated clock (``request_layer``, ``layer_pipe``), because
+sign-off's equivalence could not decide the wear spread's multipliers against the first
+form's synthesis (C9). The review was not repeated on the released form. Its 13 testbench
+runs, ``wear_layers`` among them, pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - fault
+     - The rule for ``worn`` stood in four places, and the one in section Wear of a point had no layer term, so it was wrong for change 1
+     - The specification gives ``worn`` in one table, with a column for each revision, in section Change 1. Section Wear of a point defines only the wear field and refers to that table
+     - doc/specification.rst
+   * - C2
+     - gap
+     - The interface did not say what a contact point is, and it also shows a track's layer bit (``TRACK_STAT[1]``) that follows the track's height
+     - Bit 58 names a contact point as one that the matcher's first pass made, the leading words of the line pair, whatever its track's layer
+     - doc/interface.rst; run ``wear_layers`` (a contact point on a track of layer 1, a messenger point on one of layer 0)
+   * - C3
+     - fault
+     - The specification claimed spares for the 17 registers without listing them, and the nearest spare flop to the matcher's result register lies over 400 um away
+     - ``eco/wear_eco1_plan.py`` lists every spare used, with its distance to the register of its stage. ``result_layer`` is made from a flop 389 um away, clocked from the nearest leaf of the matcher's gated clock. Sign-off times every new path with the change's own parasitics
+     - run 20 (``slack``, ``electrical``); runs/18_wear_change_1.rst
+   * - C4
+     - remark
+     - The load enable of ``result_layer`` contains ``final_latest``, the output of the matcher's array, and a long new wire there would slow it
+     - The layout does not tap that term. The multiplexer that holds ``result_layer`` takes its select from the hold net that the result register's track bits already use, which carries the same enable
+     - run 20 (``equiv``)
+   * - C5
+     - gap
+     - The integration notes said nothing of change 1: the vehicles, the views, the new chain lengths and the leaves that gain sinks
+     - doc/integration.rst names the level, its views under build/views/eco1, and gives the chain lengths and the leaves in section Spare cells
+     - doc/integration.rst
+   * - C6
+     - remark
+     - The ID register reads the same in the wear revision and in change 1, so software cannot tell whether a messenger point can be worn
+     - The interface states that the host software must know which revision it drives. A change of ID through tie cells was not made
+     - doc/interface.rst
+   * - C7
+     - remark
+     - No testbench change was in the review's inputs
+     - eco/wear_eco1_test.patch changes the model's rule, and eco/wear_eco1_cases.py adds the run ``wear_layers`` with the cases of this review
+     - run ``wear_layers``
+   * - C8
+     - remark
+     - The comment on ``result_layer`` restated the specification in four lines
+     - Two short lines remain
+     - eco/wear_eco1.patch
+   * - C9
+     - fault
+     - Found at the first sign-off of the layout, not by the review: with the bit inside the point information, synthesis restructured the wear spread's two multipliers, and sign-off's equivalence left 16 registers (``interpolate_spread``) undecided against the layout, which keeps the wear revision's structure
+     - The bit moves in a shift register beside the point information. Equivalence then decides every register, in 104 s
+     - run 20 (``equiv``)

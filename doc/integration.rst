@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-Pantin-CGP is delivered as one flat hard block, ``pantin_cgp``, in two revisions with the
+Pantin-CGP is delivered as one flat hard block, ``pantin_cgp``, in three revisions with the
 same outline, pins, keep-out, macro placements and power grid. The ``base`` revision goes
 into the measurement-only vehicles. The ``wear`` revision adds the contact-wire wear fields
 of the point word (doc/specification.rst, section Wear revision) and goes into every other
-vehicle. Either can replace the other in a top level without a change of floorplan, power
-or routing at the top.
+vehicle. The wear revision, change 1 (level ``pantin_cgp_wear_eco1``), sets ``worn`` on
+contact points only (section Change 1 of the specification). It is made in the metal and
+via layers of the wear revision, so it takes the wear revision's front-end masks, and it
+replaces the wear revision in the vehicles that take it once the rail operator accepts the
+wear method. Any revision can replace another in a top level without a change of
+floorplan, power or routing at the top.
 
 Views
 -----
 
-``make views`` writes the views of each revision under ``build/views/base`` and
-``build/views/wear``, from the final layout and the sign-off run's parasitics. None of them
-is committed.
+``make views`` writes the views of each revision under ``build/views/base``,
+``build/views/wear`` and ``build/views/eco1``, from the final layout and the sign-off run's
+parasitics. None of them is committed.
 
 ============================== ==============================================================
 File                           Content
@@ -28,12 +32,12 @@ File                           Content
 ``pantin_cgp_CORNER.spef``     parasitics of each corner, as extracted by the sign-off run
 ``func.sdc``, ``shift.sdc``    the constraints of each mode
 ``pin_order.cfg``              the pin order that the floorplan places from
-``spares.csv``                 wear revision only: every spare cell (section Spare cells)
+``spares.csv``                 wear revision and change 1: every spare cell left (section Spare cells)
 ============================== ==============================================================
 
 Each timing model is written in a session that has loaded that corner alone, from an SDC
 without driving cells, so that every arc is the block's own and the fast model has its own
-clock-to-output. ``make check-views`` compares the wear revision's views with the base's:
+clock-to-output. ``make check-views`` compares each revision's views with the base's:
 size, pin names, directions, layers and shapes, pin order along each edge, obstructions
 and the pin order file from the LEF, and die, rows, pins, keep-out, macros and grid from
 the final DEFs. It fails on any difference. It also holds each revision's abstract to its
@@ -223,9 +227,13 @@ A metal-only change to the wear revision goes like this:
    the whole sign-off with the release bars. It times hold at both corners and in both
    modes, so it covers the paths that a rewire shortens and the sinks of a leaf that a
    spare flop joins. The change must keep hold at +0.074 ns or more.
-4. Compare the front-end layers of the released and the changed GDS, layer by layer, with
-   no difference allowed. The change's record lists the spares that it used, since
-   ``scripts/check_spares.py`` then finds them no longer spare.
+4. The sign-off of the changed level compares its layout with the released one. Its
+   ``frozen`` check, with ``base_layers`` against the released final DEF, requires the
+   same cells, fill cells included, with the same masters, places and orientations, and
+   its ``drc`` check holds the GDS to that database. The front-end layers come only from
+   the cells, so this is the front-end comparison, and the project writes none of its own.
+   The change's record lists the spares that it used, since ``scripts/check_spares.py``
+   then finds them no longer spare (``--used``).
 
 Such a change redraws only Metal1 to Metal5 and Via1 to Via4, the layers of the signal
 routing and of the cells' pins. The front-end layers do not change: wells, active,
@@ -233,6 +241,14 @@ implants, gate poly and contacts. Neither do TopVia1, TopMetal1, TopVia2 and Top
 which carry the power grid and the supply pins. So a metal-only change needs new masks for
 those nine layers only. The layout has no metal fill that a change would move, and the top
 level must not fill over the block.
+
+Change 1 of the wear revision used 22 spares in 12 groups: 17 flops, three multiplexers,
+a NAND and a NOR (``eco/wear_eco1_plan.py``, listed in runs/18_wear_change_1.rst). Its
+flops take clock leaves of the matcher's and of triangulation's gated clocks, one or two
+sinks on each of 13 leaves, and join scan chain 5 after ``u_triangulate.request_info[53]``.
+Chain 5 is then 1,649 flops long, and the other seven 1,631 or 1,632. Its spare list,
+``build/views/eco1/spares.csv``, holds the 3,092 spares left, 85 of them flops, and a
+second change picks from that list.
 
 Each spare flop that joins a chain makes that chain one flop longer, so the tester's chain
 order and its scan patterns must be generated again. The spares' own inputs are tied, so
