@@ -46,7 +46,7 @@ proc eco_connect {inst_name pin net_name} {
         $iterm disconnect
     }
     $iterm connect $net
-    lappend ::touched $net_name
+    lappend ::touched [$net getName]
     foreach object $held {
         $object setDoNotTouch 1
     }

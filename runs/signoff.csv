@@ -33,3 +33,20 @@ pantin_cgp_wear,setup_slack_ns,0.599494
 pantin_cgp_wear,synth_cells,77037
 pantin_cgp_wear,timed_endpoints,65563
 pantin_cgp_wear,wire_length_um,4.51756e+06
+pantin_cgp_wear_eco1,bench_latency_cycles,90
+pantin_cgp_wear_eco1,bench_line_cycles,2048
+pantin_cgp_wear_eco1,bench_traffic_from_ns,514691
+pantin_cgp_wear_eco1,bench_traffic_to_ns,788855
+pantin_cgp_wear_eco1,cell_area_um2,1.59449e+06
+pantin_cgp_wear_eco1,core_area_um2,3.56426e+06
+pantin_cgp_wear_eco1,die_area_um2,3.64692e+06
+pantin_cgp_wear_eco1,excepted_endpoints,284
+pantin_cgp_wear_eco1,exceptions,12
+pantin_cgp_wear_eco1,hold_slack_ns,0.08691
+pantin_cgp_wear_eco1,max_delays_ns,8.333
+pantin_cgp_wear_eco1,period_ns,8.333
+pantin_cgp_wear_eco1,power_mw,29.0381
+pantin_cgp_wear_eco1,setup_slack_ns,0.599075
+pantin_cgp_wear_eco1,synth_cells,76892
+pantin_cgp_wear_eco1,timed_endpoints,65648
+pantin_cgp_wear_eco1,wire_length_um,4.52409e+06
