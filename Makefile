@@ -200,7 +200,8 @@ VIEW_TOOLS = $(MAKE) --no-print-directory -f flow/handoff/views.mk LAYOUT_TOOL="
 views:
 	$(VIEW_TOOLS) VIEWS=build/views/base RESULTS=$(RESULTS) SIGNOFF=$(SIGNOFF_OUT)
 	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_ECO_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT) SPARES=1
-	$(VIEW_TOOLS) VIEWS=build/views/eco1 RESULTS=$(ECO1_RESULTS) SIGNOFF=$(ECO1_SIGNOFF_OUT) SPARES=1
+	$(VIEW_TOOLS) VIEWS=build/views/eco1 RESULTS=$(ECO1_RESULTS) SIGNOFF=$(ECO1_SIGNOFF_OUT) SPARES=1 \
+	    USED=$(abspath $(ECO1_PLAN))/spares_used.csv
 
 # each check runs even if an earlier one failed; check_abstract.py holds both revisions' abstracts to what
 # the top level relies on (TopMetal2, keep-out, supply pins, OVERLAP)

@@ -231,6 +231,10 @@ def main():
     worn_cell, worn_pins = register("u_rotate.partial_worn")
     compare = nearest("sg13g2_mux2_1", places[worn_cell])
     use(compare, "worn on the contact layer", worn_cell)
+    group = re.match(r"(spare_g\d+)_", compare["instance"]).group(1)
+    tie_cell = next(s for s in spares if s["instance"] == group + "_tielo_0")
+    taken.add(tie_cell["instance"])
+    use(tie_cell, "constant 0 of the compare's A1", worn_cell)
     edits.append("eco_net {eco1_partial_worn_next}")
     connect(compare["instance"], "A0", worn_pins["D"])
     connect(compare["instance"], "S", flops[-1]["q"])

@@ -1,6 +1,7 @@
 # hand-off views of one revision, from its final layout and its sign-off run's parasitics:
 # make -f flow/handoff/views.mk VIEWS=DIR RESULTS=DIR SIGNOFF=DIR LAYOUT_TOOL=COMMAND [SPARES=1]
-# SPARES=1 adds spares.csv, the spare cells found in the final database by their connections
+# SPARES=1 adds spares.csv, the spare cells found in the final database by their connections, less
+# those that USED (a change's plan) lists
 .SECONDEXPANSION:
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -59,5 +60,5 @@ $(VIEWS)/pantin_cgp_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/pantin_cgp_%.spef $(V
 
 $(VIEWS)/spares.csv: $(RESULTS)/6_final.odb flow/handoff/views.tcl
 	@mkdir -p $(@D)
-	ODB=$< VIEW=spares OUT=$@ LIBS="$(call corner_libs,typ)" $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/spares.log 2>&1 \
+	ODB=$< VIEW=spares OUT=$@ USED=$(USED) LIBS="$(call corner_libs,typ)" $(LAYOUT_TOOL) flow/handoff/views.tcl > $(@D)/spares.log 2>&1 \
 	    || (tail -20 $(@D)/spares.log; exit 1)

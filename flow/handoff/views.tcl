@@ -76,7 +76,19 @@ switch $::env(VIEW) {
             }
             lappend names [$inst getName]
         }
+        # the spares that a metal-only change used, from its plan
+        set used {}
+        if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+            set stream [open $::env(USED)]
+            foreach line [lrange [split [read $stream] "\n"] 1 end] {
+                if {$line ne ""} {
+                    lappend used [lindex [split $line ,] 0]
+                }
+            }
+            close $stream
+        }
         foreach inst [$block getInsts] {
+            if {[lsearch -exact $used [$inst getName]] >= 0} continue
             if {[regexp {^spare_g\d+_} [$inst getName]] && [lsearch -exact $names [$inst getName]] < 0} {
                 utl::error FLW 922 "[$inst getName] is named as a spare but not connected as one"
             }
