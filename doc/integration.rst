@@ -239,8 +239,8 @@ Such a change redraws only Metal1 to Metal5 and Via1 to Via4, the layers of the 
 routing and of the cells' pins. The front-end layers do not change: wells, active,
 implants, gate poly and contacts. Neither do TopVia1, TopMetal1, TopVia2 and TopMetal2,
 which carry the power grid and the supply pins. So a metal-only change needs new masks for
-those nine layers only. The layout has no metal fill that a change would move, and the top
-level must not fill over the block.
+those nine layers only. The block carries no fill shapes of its own; the chip's fill over
+it is the subject of section Fill and density.
 
 Change 1 of the wear revision used 22 spares in 12 groups: 17 flops, three multiplexers,
 a NAND and a NOR (``eco/wear_eco1_plan.py``, listed in runs/18_wear_change_1.rst). Its
@@ -254,3 +254,42 @@ Each spare flop that joins a chain makes that chain one flop longer, so the test
 order and its scan patterns must be generated again. The spares' own inputs are tied, so
 their stuck-at faults cannot be tested, and a fault coverage of the block leaves out its
 3,114 spare cells.
+
+Fill and density
+----------------
+
+IHP's density rules apply to the whole chip and to every 800 um window of it, and the block
+does not meet them alone. The deck's density rules were run once on change 1's GDS as it
+ships (``make density``, runs/18_wear_change_1.rst):
+
+=========== ============ ================ ==============================================
+Layer       Block        Chip bound       Rule that fails on the block alone
+=========== ============ ================ ==============================================
+Activ       34.00%       35% to 55%       AFil.g (global)
+GatPoly     21.37%       at least 15%     none
+Metal1      29.22%       35% to 60%       M1.j (global)
+Metal2      13.56%       35% to 60%       M2.j (global), M2Fil.h (20 windows under 25%)
+Metal3      15.89%       35% to 60%       M3.j, M3Fil.h (20 windows)
+Metal4      14.82%       35% to 60%       M4.j, M4Fil.h (20 windows)
+Metal5      8.86%        35% to 60%       M5.j, M5Fil.h (20 windows)
+TopMetal1   5.68%        25% to 70%       TM1.c (global)
+TopMetal2   0.00%        25% to 70%       TM2.c (global)
+=========== ============ ================ ==============================================
+
+The chip meets these rules with fill that the top level draws over the block, in the merged
+GDS, after the blocks are placed. The block's abstract blocks Metal1 to Metal5 for routing,
+but not for fill: the fill step reads the merged layout and keeps its spacing to every shape
+of the block, so it lands in the free tracks between the block's wires, over the SRAMs' free
+metal and in the keep-out. Every 800 um window over the block must reach 25% on Metal2 to
+Metal5 with that fill. The block's Metal5 stands at 8.86%, so most of its windows need fill
+on that layer. Activ and GatPoly fill can go only where the block has no cells: the keep-out,
+the halos and the SRAMs' edges. The global Activ shortfall of 1% is made up over the rest of
+the chip. The top level's own TopMetal1 and TopMetal2 fill, outside the block's supply pins
+and straps, meets TM1.c and TM2.c.
+
+The front-end fill (Activ and GatPoly) over the block is drawn once, with the masks of the
+first revision that a chip takes, and kept unchanged after. A metal-only change redraws
+Metal1 to Metal5 and Via1 to Via4 in any case, so the chip's fill on Metal1 to Metal5 over the
+block is removed and drawn again around the changed wires, and the density rules are run
+again on the chip. TopMetal1, TopMetal2 and their fill do not change. No chip has been filled
+or checked here, so these steps are not yet tested.
