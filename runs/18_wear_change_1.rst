@@ -8,9 +8,9 @@ metal and via layers of run 17's final database and judged by one whole sign-off
     make eco1-finish NUM_CORES=8
     signoff run signoff/pantin_cgp_wear_eco1.toml --record -j 8 --out build/so_eco1
 
-Its inputs are those of commit ``14e4540`` but for the one line of ``eco/wear_eco1.tcl`` that
-names each touched net once, and for the tie cell that the plan of ``14e4540`` adds to the list
-of used spares. The edits and the routed layout are the same. The run ended::
+Its inputs are those of commit ``b94f8a7``. The layout was made before the
+stage named each touched net once (``b93cd5b``) and before the plan listed the tie cell of a
+used multiplexer (``14e4540``): the edits and the routed layout are the same. The run ended::
 
     SIGNOFF PASS pantin_cgp_wear_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 

@@ -29,6 +29,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 17   9b8e4d0, wear spares    GDS              +0.599    0        +0.087    3          0       2,260,494       ``16_spare_cells.rst``
 18   9b8e4d0, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``17_release_1_3.rst``
 19   9b8e4d0, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``17_release_1_3.rst``
+20   b94f8a7, change 1       GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``18_wear_change_1.rst``
+21   14e4540, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``19_release_1_4.rst``
+22   14e4540, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``19_release_1_4.rst``
+23   14e4540, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``19_release_1_4.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -59,3 +63,9 @@ against sign-off's parasitics (flow variant ``wear_eco``), judged by a whole sig
 those of the routed layout before that repair, whose own detailed route left no violation.
 Runs 18 and 19 are release 1.3: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
 ``9b8e4d0``, whose base equals runs 7, 9, 12 and 15 and whose wear revision equals run 17.
+Run 20 is change 1 of the wear revision, made in the metal and via layers of run 17's final database
+from its spare cells (flow variant ``wear_eco1``), judged by a whole sign-off run with ``--record`` that
+wrote the level's rows of runs/signoff.csv. Its stage routes the touched nets in an incremental global
+route, which prints no overflow table, and its detailed route ended with no violation. Runs 21 to 23 are
+release 1.4: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of ``14e4540``.
+
