@@ -93,7 +93,7 @@ diff --git a/tb/README.rst b/tb/README.rst
 index 4ae29e8..1a5206c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -634,3 +634,87 @@ cgp_peak_detect.sv left edge ``<=`` to ``<``         wear_widths            wear
+@@ -647,3 +647,87 @@ cgp_peak_detect.sv left edge ``<=`` to ``<``         wear_widths            wear
  cgp_peak_detect.sv right lane ``>`` to ``>=``        wear, wear_widths      wear 333 (1023 expected)
  cgp_peak_detect.sv left lane ``>`` to ``>=``         wear, wear_widths      wear 171 (129 expected)
  ==================================================== ====================== ========================
