@@ -42,10 +42,26 @@ The own checks passed on the three levels:
   change's own log.
 * The four-state reset check passed on each level's RTL.
 * The clock tree report passed on each: skew 0.216 ns on the base and 0.166 ns on both wear
-  levels, with 12,979 register sinks on change 1 against 12,962.
+  levels, with 12,986 sinks on change 1 against 12,969 (17 more registers).
 * The floorplan check passed on each, and ``make wear-utilization`` gave 52.20%.
 * ``compare_layouts`` passed for both wear levels against the base.
 * ``make eco1-bench`` passed all 13 runs, ``wear_widths`` among them.
+
+Lines from the run's own checks, base, wear and change 1 in that order:
+
+.. code-block:: text
+
+   balance: longest 1547, shortest 1546, 0.1% apart (limit 10%)
+   clk        all        12286    1.609    1.492    1.708    0.216  PASS (insertion <= 2.2, skew <= 0.25)
+   pass  utilization at placed: 1485549 um2 of cells over 2751326 um2 free is 54.0% (limit 58.8%)
+   balance: longest 1632, shortest 1631, 0.1% apart (limit 10%)
+   clk        all        12969    1.783    1.692    1.858    0.166  PASS (insertion <= 2.2, skew <= 0.25)
+   pass  utilization at placed: 1594493 um2 of cells over 2751326 um2 free is 58.0% (limit 58.8%)
+   utilization: PASS 52.20% against 55%
+       5    1649   1649      1649      0  PASS
+   balance: longest 1649, shortest 1631, 1.1% apart (limit 10%)
+   clk        all        12986    1.784    1.692    1.858    0.166  PASS (insertion <= 2.2, skew <= 0.25)
+   pass  utilization at placed: 1594493 um2 of cells over 2751326 um2 free is 58.0% (limit 58.8%)
 
 ``make check-views`` ended:
 
