@@ -1,7 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# clocks
-create_clock -name clk -period 8.333 [get_ports clk]
+# clocks. The core period is one variable for each level: 8.333 ns (120 MHz) for the base, the wear
+# revision and change 1, and CORE_PERIOD = 7.142 (140 MHz) for the grade pantin_cgp_140
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.333
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -67,12 +73,12 @@ if {[info exists ::env(SCAN_PATHS_TIMED)]} {
 
 # the APB bridge hands requests and acknowledges between clk and pclk through two-flop synchronizers, with
 # address and data held while the toggle crosses. Bound every crossing to one core period and drop its hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # rst_n and presetn are asynchronous and released through reset synchronizers in their own domain, so they
 # get the same one-period bound and no hold check.
-set_max_delay 8.333 -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

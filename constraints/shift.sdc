@@ -49,6 +49,11 @@ set_output_delay {*}$apb -min 0.0 $apb_out
 
 # chain 7 passes from its clk flops to its pclk flops through a lockup latch, and no chain passes from pclk
 # back to clk. The remaining paths from pclk to clk carry functional data, which gets the bound of a
-# crossing as in func.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# crossing as in func: one core period, 8.333 ns, or CORE_PERIOD for the grade pantin_cgp_140.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.333
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

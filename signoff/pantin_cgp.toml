@@ -1,4 +1,4 @@
-include = ["signoff/pantin_cgp.limits.toml", "signoff/pantin_cgp_common.toml"]
+include = ["signoff/pantin_cgp.limits.toml", "signoff/pantin_cgp_common.toml", "signoff/pantin_cgp_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,13 +1,5 @@
-# implementation settings that the base and the wear revision share: modes, macros, scan, allowed
+# implementation settings that every level shares: macros, scan, allowed
 # structures, crossings and the feed points of the grid, which both revisions have in the same frame
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

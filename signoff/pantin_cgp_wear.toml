@@ -1,4 +1,4 @@
-include = ["signoff/pantin_cgp_wear.limits.toml", "signoff/pantin_cgp_common.toml"]
+include = ["signoff/pantin_cgp_wear.limits.toml", "signoff/pantin_cgp_common.toml", "signoff/pantin_cgp_modes.toml"]
 design = "eco/wear.json"
 
 # the final layout is the flow variant wear_eco, after hold repair on the routed layout (eco/wear.mk);

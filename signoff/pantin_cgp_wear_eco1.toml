@@ -1,4 +1,4 @@
-include = ["signoff/pantin_cgp_wear_eco1.limits.toml", "signoff/pantin_cgp_common.toml"]
+include = ["signoff/pantin_cgp_wear_eco1.limits.toml", "signoff/pantin_cgp_common.toml", "signoff/pantin_cgp_modes.toml"]
 design = "eco/wear_eco1.json"
 
 # the final layout is the flow variant wear_eco1, the metal-only change on the wear revision's
