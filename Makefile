@@ -29,6 +29,7 @@ FLOW_FILES  := flow/config.mk $(filter-out $(CTS_FILES) $(ROUTE_FILES),$(wildcar
 .DEFAULT_GOAL := all
 include eco/wear.mk
 include eco/wear_eco1.mk
+include eco/grade_140.mk
 
 .PHONY: layout-growth spare-checks-test revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
@@ -181,6 +182,7 @@ signoff:
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) wear-signoff || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) g140-signoff || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
 
@@ -193,7 +195,7 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/routed.def || status=1; \
 	exit $$status
 
-# hand-off views of the three levels under build/views, from the final layouts and the sign-off runs'
+# hand-off views of the four levels under build/views, from the final layouts and the sign-off runs'
 # parasitics, and the check that each revision's views match the base's
 VIEW_TOOLS = $(MAKE) --no-print-directory -f flow/handoff/views.mk LAYOUT_TOOL="$(LAYOUT_TOOL)"
 .PHONY: views check-views
@@ -202,17 +204,20 @@ views:
 	$(VIEW_TOOLS) VIEWS=build/views/wear RESULTS=$(WEAR_ECO_RESULTS) SIGNOFF=$(WEAR_SIGNOFF_OUT) SPARES=1
 	$(VIEW_TOOLS) VIEWS=build/views/eco1 RESULTS=$(ECO1_RESULTS) SIGNOFF=$(ECO1_SIGNOFF_OUT) SPARES=1 \
 	    USED=$(abspath $(ECO1_PLAN))/spares_used.csv
+	CORE_PERIOD=$(G140_PERIOD) $(VIEW_TOOLS) VIEWS=build/views/g140 RESULTS=$(G140_ECO_RESULTS) \
+	    SIGNOFF=$(G140_SIGNOFF_OUT) SPARES=1
 
 # each check runs even if an earlier one failed; check_abstract.py holds both revisions' abstracts to what
 # the top level relies on (TopMetal2, keep-out, supply pins, OVERLAP)
 check-views:
 	status=0; \
-	for revision in wear eco1; do \
+	for revision in wear eco1 g140; do \
 	    $(PYTHON) scripts/compare_views.py --base build/views/base --revision build/views/$$revision || status=1; \
 	    $(PYTHON) scripts/compare_layouts.py --base build/views/base/pantin_cgp.def \
 	        --revision build/views/$$revision/pantin_cgp.def || status=1; \
 	done; \
-	$(PYTHON) scripts/check_abstract.py --views build/views/base build/views/wear build/views/eco1 --config flow/config.mk \
+	$(PYTHON) scripts/check_abstract.py --views build/views/base build/views/wear build/views/eco1 build/views/g140 \
+	    --config flow/config.mk \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) || status=1; \
 	$(PYTHON) scripts/check_spares.py --list build/views/wear/spares.csv --inserted $(WEAR)/global_place.def \
@@ -224,6 +229,11 @@ check-views:
 	    --def build/views/eco1/pantin_cgp.def --floorplan $(WEAR)/floorplan.def --config eco/wear_config.mk \
 	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
 	    --used $(ECO1_PLAN)/spares_used.csv || status=1; \
+	$(PYTHON) scripts/check_spares.py --list build/views/g140/spares.csv --inserted $(G140)/global_place.def \
+	    --def build/views/g140/pantin_cgp.def --floorplan $(G140)/floorplan.def --config eco/wear_config.mk \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	    --slack $(G140_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv --platform $(PLATFORM_DIR) \
+	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' || status=1; \
 	exit $$status
 
 # the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.
@@ -260,10 +270,12 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
-# the wear revision's sources, design and bench, in CI
-wear-ci: wear-src
+# the wear revision's sources, design and bench in CI, and the early check on its synthesized netlist
+wear-ci: wear-src $(WEAR_NETLIST)
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
+	signoff run $(WEAR_CONFIG) --early $(WEAR_NETLIST)
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci eco1-ci
+ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci eco1-ci \
+    g140-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

@@ -124,7 +124,7 @@ foreach clock [setting CLOCKS "clk pclk"] {
     lassign [summary $all] mean low high
     set spread [expr {$high - $low}]
     set verdict "report only"
-    if {[info exists target($clock)]} {
+    if {[info exists target($clock)] && !($clock eq "clk" && [setting CLOCK_GROUPS] ne "")} {
         lassign $target($clock) insertion_limit skew_limit
         set problems {}
         if {$high > $insertion_limit} {
@@ -148,6 +148,116 @@ foreach clock [setting CLOCKS "clk pclk"] {
     }
     puts [format "%-10s %-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock all [llength $all] $mean $low $high $spread \
         $verdict]
+}
+
+# the grade's groups on clk: each 512-word macro's clock pin against the registers that capture its read
+# data, the port registers against the mean of all registers, and the rest (CLOCK_GROUPS gives the
+# capture delay's band and the port registers' bound, in ns)
+proc registers_of {pins} {
+    set names {}
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_*df* [get_name [get_lib_cells -of_objects $cell]]]} {
+            lappend names [get_full_name $cell]/CLK
+        }
+    }
+    return [lsort -unique $names]
+}
+
+if {[setting CLOCK_GROUPS] ne ""} {
+    lassign [setting CLOCK_GROUPS] capture_low capture_high port_bound
+    set everything {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[info exists is_sram([get_full_name $pin])]} continue
+        set arrival([get_full_name $pin]) [latency $pin]
+        lappend everything $arrival([get_full_name $pin])
+    }
+    lassign [summary $everything] register_mean
+    puts ""
+    puts [format "clock groups on clk, mean register arrival %.3f ns" $register_mean]
+    puts [format "%-34s %6s %8s %8s %8s %8s  %s" group count mean min max offset verdict]
+
+    set captured {}
+    set macros 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] || ![string match *_512x* $master]} continue
+        incr macros
+        set macro [$inst getName]
+        set macro_arrival [latency [get_pins $macro/A_CLK]]
+        set values {}
+        foreach name [registers_of [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]] {
+            if {![info exists arrival($name)]} continue
+            lappend values $arrival($name)
+            lappend captured $name
+        }
+        if {[llength $values] == 0} {
+            stop "no capture registers found for $macro"
+        }
+        lassign [summary $values] group_mean group_low group_high
+        set offset [expr {$group_mean - $macro_arrival}]
+        set verdict PASS
+        if {$offset < $capture_low || $offset > $capture_high} {
+            set verdict "FAIL (capture delay outside $capture_low to $capture_high)"
+            incr failed
+        }
+        puts [format "%-34s %6d %8.3f %8.3f %8.3f %8s" "$macro clock pin" 1 $macro_arrival $macro_arrival \
+            $macro_arrival ""]
+        puts [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f  %s" "$macro capture registers" [llength $values] \
+            $group_mean $group_low $group_high $offset $verdict]
+    }
+    if {$macros == 0} {
+        stop "no 512-word macros found"
+    }
+    foreach name $captured {
+        set is_capture($name) 1
+    }
+
+    set data_inputs [get_ports -quiet {cam0_t* cam1_t* pts_tready imu_data* imu_valid}]
+    set data_outputs [get_ports -quiet {cam0_tready cam1_tready pts_tdata* pts_tvalid pts_tlast imu_ready}]
+    set port_pins [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                          [get_fanin -to $data_outputs -startpoints_only -flat]]
+    set ports {}
+    set worst 0.0
+    foreach name [registers_of $port_pins] {
+        if {![info exists arrival($name)]} continue
+        lappend ports $arrival($name)
+        set is_port($name) 1
+        set distance [expr {abs($arrival($name) - $register_mean)}]
+        if {$distance > $worst} {
+            set worst $distance
+        }
+    }
+    if {[llength $ports] == 0} {
+        stop "no port registers found"
+    }
+    lassign [summary $ports] group_mean group_low group_high
+    set verdict PASS
+    if {$worst > $port_bound} {
+        set verdict "FAIL (a port register [format %.3f $worst] ns from the mean, bound $port_bound)"
+        incr failed
+    }
+    puts [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f  %s" "port registers" [llength $ports] $group_mean \
+        $group_low $group_high $worst $verdict]
+
+    set rest {}
+    foreach name [array names arrival] {
+        if {[info exists is_capture($name)] || [info exists is_port($name)]} continue
+        lappend rest $arrival($name)
+    }
+    foreach pin $sram_pins {
+        lappend rest [latency $pin]
+    }
+    lassign [summary $rest] group_mean group_low group_high
+    lassign $target(clk) insertion_limit skew_limit
+    set spread [expr {$group_high - $group_low}]
+    set verdict "PASS (insertion <= $insertion_limit, skew <= $skew_limit)"
+    if {$group_high > $insertion_limit || $spread > $skew_limit} {
+        set verdict "FAIL (insertion [format %.3f $group_high], skew [format %.3f $spread])"
+        incr failed
+    }
+    puts [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f  %s" "other registers and SRAM clock pins" [llength $rest] \
+        $group_mean $group_low $group_high $spread $verdict]
 }
 
 foreach clock [setting CLOCKS "clk pclk"] {

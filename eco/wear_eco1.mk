@@ -46,14 +46,26 @@ $(ECO1_NETLIST): $(ECO1_SRC)/.patched
 	$(SYNTHESIZE) $(@D) $(ECO1_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
+# the run track_reach (eco/track_reach_cases.py) on change 1, in a copy of its sources
+.PHONY: eco1-track-reach
+eco1-track-reach: $(ECO1_SRC)/.patched
+	rm -rf $(ECO1)/reach
+	mkdir -p $(ECO1)/reach/tests/cases
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1)/reach/
+	cp eco/track_reach_cases.py $(ECO1)/reach/tb/
+	cd $(ECO1)/reach && $(PYTHON) tb/track_reach_cases.py > track_reach_cases.log
+	cd $(ECO1)/reach && sh tb/run.sh track_reach
+
 eco1-function: $(ECO1_SRC)/.patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco1_function
 
 # sign-off's bench takes twelve runs at most: the level leaves out wear_widths, whose peak detectors
-# change 1 does not touch, and tb/run.sh runs all 13
-eco1-ci: eco1-src
+# change 1 does not touch, and tb/run.sh runs all 13. The early check reads the synthesized netlist.
+eco1-ci: eco1-src $(ECO1_NETLIST)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco1_ci
 	$(MAKE) eco1-bench
+	$(MAKE) eco1-track-reach
+	signoff run $(ECO1_CONFIG) --early $(ECO1_NETLIST)
 
 # the plan: which spare makes each new register and gate, from the wear revision's final netlist and
 # spare list, and the registers that the change's synthesis adds

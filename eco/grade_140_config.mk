@@ -1,0 +1,21 @@
+# the 140 MHz grade: the shipping revision laid out again in the base's frame, with the wear
+# revision's spare plan, at a core period of 7.142 ns
+include $(dir $(lastword $(MAKEFILE_LIST)))wear_config.mk
+
+export FLOW_VARIANT = grade_140
+export CORE_PERIOD = 7.142
+
+# the flops that capture a 512-word macro's read data are clocked this much after the macro
+# (specification, section 140 MHz grade), by delay chains on their leaves after the tree
+export SRAM_CAPTURE_SKEW = 0.75
+export POST_CTS_TCL = $(PROJECT_ROOT)/eco/grade_post_cts.tcl
+
+# the core reset and each reset copy reach their flops through a buffer tree built before repair
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/eco/reset_tree.tcl
+
+# scan stitching as in the wear revision, with no chain starting or ending on an SRAM capture register
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/grade_post_global_place.tcl
+
+# repair aims 0.1 ns past the period, because sign-off's extraction read the routed layout of the
+# first grade trials up to 0.09 ns slower than the flow's own estimate
+export SETUP_SLACK_MARGIN = 0.1
