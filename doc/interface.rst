@@ -144,6 +144,7 @@ Event                               Outcome
 =================================== ==============================================================
 ``rst_n`` low                       from the third ``clk`` edge after ``rst_n`` falls, every core register, counter, list, track, queue word and the roll filter state is cleared, configuration registers return to their reset values, and ``cam0_tready``, ``cam1_tready``, ``imu_ready`` and ``pts_tvalid`` are low; until then the core runs on, and whatever it accepted is lost to the reset
 ``rst_n`` rises                     two ``clk`` cycles later the core runs; a camera beat offered in the first cycle after that is accepted, and beats before the next ``tuser`` are discarded
+``rst_n`` rises, 140 MHz grade      as above, but three ``clk`` cycles later, because each unit's reset passes a registered copy
 ``presetn`` low                     from the third ``pclk`` edge after ``presetn`` falls, the APB side is cleared; the core keeps running with its configuration; a core response to a transfer that the reset cut short is dropped
 either reset low                    the bridge's request and acknowledge toggles on both sides are cleared, so no transfer is replayed or lost; every transfer is answered with ``pslverr`` until both sides are out of reset
 either reset                        table contents (calibration, threshold, history) are kept

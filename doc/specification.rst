@@ -1022,3 +1022,152 @@ How they are kept:
     simulation of the routed netlist holds the spare flops at 0.
 
 A metal-only change and the masks that it changes are in doc/integration.rst.
+
+140 MHz grade
+-------------
+
+The 140 MHz grade is the shipping revision (the wear revision with change 1) laid out again
+for a core period of 7.142 ns. At that clock the block takes one line pair every 2,048
+cycles at 68.4 kHz instead of 58.6 kHz. It is signed off as its own level,
+``pantin_cgp_140``, with the limits of change 1 at the new period: the port budgets stay in
+nanoseconds, the latency bound stays 112 cycles, and the outline goal and the size bar do not
+change. APB stays at 50 MHz and scan shift at 25 MHz. The grade keeps the base's outline,
+pins, pin order, keep-out, macro places and TopMetal1 grid, so the chip can take either
+grade in the same place, and it carries the wear revision's spare plan. The released levels
+are not touched. The grade's RTL differences are ``eco/grade_140.patch``, applied to a copy
+of the sources after ``eco/wear.patch`` and ``eco/wear_eco1.patch``, and its layout is made by
+``eco/grade_140.mk``. The constraints are the same files, with ``CORE_PERIOD`` = 7.142.
+
+Budgets
+~~~~~~~
+
+Every figure below is at the slow corner (1.08 V, 125 C) with the constraints' 5% derates and
+0.25 ns of setup uncertainty, or at the fast corner (1.32 V, -40 C) with 0.05 ns of hold
+uncertainty, unless stated. Setup slack falls by 1.191 ns from 8.333 ns to 7.142 ns.
+
+SRAM reads. A 512-word macro (cal0, cal1, hist0, hist1, outq) gives its read data 6.80 ns
+after its clock pin with the late derate, and the capturing flop needs 0.34 ns of setup, so
+a read takes 6.80 + 0.34 + 0.25 = 7.39 ns before any wire, 0.25 ns more than the period. In
+the 1.4 base the macro clock also arrived 0.20 ns after its capture flops, which left cal0's
+read at -0.555 ns at 7.142 ns. A delay S on the capture flops' clock counts as 0.95 S after
+the early derate, so S must be at least 0.58 ns to meet that read. The plan takes S = 0.75 ns
+between each 512-word macro's clock pin and its capture flops, which leaves about 0.16 ns
+for the spread of the capture flops' arrivals and the wire. A 0.5 ns advance, the first plan,
+left four reads short by up to 0.08 ns. Most of S comes from delaying the capture flops'
+branch, because cal0's clock pin is already the latest sink of the tree, 2 mm from the
+clock pin. The 256-word macros (thr0, thr1) read in less than the period and take no delay.
+
+The capture flops' own paths start S late, so each must fit in 7.142 - 0.75 = 6.39 ns. The
+macro inputs (address, data, mask and enables) are launched by flops on the balanced tree
+and keep about 3.4 ns. At the fast corner the read data leaves a macro about 1.8 ns after its
+clock, far behind the capture flops' delayed clock, so the read paths have no hold risk. The
+macro inputs keep the wear revision's 0.1 ns of extra hold margin on the macro clock pins.
+
+Ports. Sign-off counts port budgets from the mean clock arrival of the registers and holds
+every port register within 0.5 ns of that mean (3% of the period, or 0.5 ns, with macros). The
+capture flops, clocked about 0.75 ns late, must therefore never be port registers, and a scan
+chain's first or last flop is one (section Clock plan). The budgets left inside the block are:
+
+=================================== ============== ==========================================
+Port                                Outside (ns)   Inside the block at 7.142 ns
+=================================== ============== ==========================================
+camera inputs                       3.0            3.89 ns to the first register
+``cam0_tready``, ``cam1_tready``    3.0            a register, through the test-mode bypass
+``pts_tready``                      4.5            2.39 ns to one clock-gate enable and two flops
+``pts_tdata``, ``tvalid``, ``tlast`` 4.5           2.39 ns from the output registers
+``imu_data``, ``imu_valid``         4.2            2.69 ns to the pin registers
+``imu_ready``                       4.2            2.69 ns from its register
+=================================== ============== ==========================================
+
+Recovery and removal. The core reset and its copies are released by flops on the balanced
+tree, so a reset pin has the period less the recovery time (about 0.29 ns) and the
+uncertainty, about 6.6 ns, from the copy's clock. Removal is met by the tree's own delay.
+
+Hold in shift mode. Scan shift runs at 40 ns, so setup is never at risk, but a chain link
+into a capture flop must carry at the fast corner the delay S that its clock has there, and
+the hold repair of the flow mends it. The resets are held inactive in shift mode by the
+test-mode bypass of every reset copy.
+
+Latency. The matcher's score unit gains one stage (section RTL changes), so each pass takes
+one cycle more: the ``latency`` run gives 91 cycles against the bound of 112, and the line
+figure stays 2,048 cycles.
+
+Clock plan
+~~~~~~~~~~
+
+The tree builder balances every sink of ``clk`` as for the released levels. After the tree
+is built, ``eco/grade_post_cts.tcl`` finds the flops that capture each 512-word macro's read
+data (every flop that the read data reaches within the cycle) and drives them from new leaves.
+Each new leaf is a delay cell and a ``sg13g2_buf_4`` in front of one old leaf's capture flops,
+chosen so that the group's mean arrival is the macro's clock arrival plus
+``SRAM_CAPTURE_SKEW`` (0.75 ns). Timing repair then runs on the built tree.
+``checks/clock_tree.tcl`` measures the groups of the final layout:
+
+====================================== ======= ===============================================
+Group                                  Sinks   Target at the slow corner
+====================================== ======= ===============================================
+SRAM clock pins                        7       with the other registers (insertion 2.2 ns or
+                                               less, skew 0.25 ns or less)
+capture flops of the 512-word macros   256     0.65 to 0.95 ns after their macro's clock pin
+port registers                         about   within 0.5 ns of the mean register arrival
+                                       240
+other registers                        about   insertion 2.2 ns or less, skew 0.25 ns or less
+                                       13,000
+====================================== ======= ===============================================
+
+The capture flops are 64 for cal0, cal1 and outq each and 32 for hist0 and hist1. The clock is
+never given a latency or an ideal arrival in the constraints: the delay exists only in the
+tree and sign-off measures it. The scan stitching is that of the released levels, and
+``eco/scan_ends.tcl`` then swaps a capture flop at a chain's first or last place with the
+nearest other flop of its chain, so every chain keeps its length and no capture flop is a port
+register.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` from the reset synchronizer clears 29 registered reset copies, one for each
+unit and several for the large ones (about 1,000 flops at most each), and each camera's ready
+output has a copy of its own. A copy is cleared asynchronously by ``core_rst_n`` and loads 1,
+so every unit leaves reset on the same edge, one cycle later than in the released levels, and
+is cleared at once when ``core_rst_n`` falls. Test mode bypasses each copy with the core reset
+pin, as it bypasses the synchronizer. The layout builds a buffer tree under ``core_rst_n`` and
+under each copy (``eco/reset_tree.tcl``, before placement's repair): each level cuts the loads
+along the longer side of their box into parts of eight and puts a buffer at each part's
+centre, ``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` above and ``sg13g2_buf_8`` higher
+up. The tree's nets are dont_touch, so repair does not string buffers along them as it did
+in the released levels (a chain of about 35 small buffers, 6.7 ns at placement).
+
+RTL changes
+~~~~~~~~~~~
+
+Each change answers a path of the 1.4 base's slow-corner report at 8.333 ns (slack there, and
+on the same layout at 7.142 ns):
+
+==================================== ======================================= ====================
+Change                               Path that asks for it                   Slack (8.333 / 7.142)
+==================================== ======================================= ====================
+``score = score_base - score_penalty`` matcher score registers to the rows'  +0.680 / -0.511
+registered in a fourth score stage;  recursion registers ``u_row.total`` and
+the row adds one addend in its loop  ``latest`` (289 endpoints)
+IMU inputs registered at the pins    ``imu_valid`` (4.2 ns) into             +1.26 / +0.07
+(``imu_taken``, ``imu_beat``)        ``u_roll_kalman.y``
+29 registered reset copies, ready    ``u_core_reset.stage2`` to about 11,000 recovery misses on
+outputs from their own copies        reset pins and ``cam*_tready``          8 pins
+``pts_tdata`` clocked through one    ``pts_tready`` (4.5 ns) to the enables  +0.974 / -0.217
+clock gate whose enable is the load  of ``pts_tdata[55..63]``
+condition
+==================================== ======================================= ====================
+
+No register is put inside the matcher's add-compare-select loop. One there would double the
+cycles per anti-diagonal (19 to 34 per pass at N = 8), and latency would rise from 90 to about
+120 cycles. The subtraction moves one diagonal earlier instead, into the score unit, so each
+pass takes one cycle more. The IMU's pin stage keeps the handshake exact: a sample is taken in
+the cycle in which ``imu_valid`` and ``imu_ready`` are both high, and ``imu_ready`` falls on
+that edge. The roll filter works on the sample one cycle later, and it is off the latency
+path. The rotation and the triangulation divider (+0.72 and +0.78 ns at 8.333 ns) take no
+stage. Synthesis for 7.142 ns met them with the rest, and the grade's routed layout has no
+failing path there.
+
+The patch adds 182 registers (13,254 in all): 26 in each of the four score units, 49 in the
+IMU pin stage and the 29 reset copies. Every unit and both camera ready outputs leave reset one
+``clk`` cycle later than in the released levels (doc/interface.rst, section Resets).
