@@ -1073,7 +1073,7 @@ Port                                Outside (ns)   Inside the block at 7.142 ns
 =================================== ============== ==========================================
 camera inputs                       3.0            3.89 ns to the first register
 ``cam0_tready``, ``cam1_tready``    3.0            a register, through the test-mode bypass
-``pts_tready``                      4.5            2.39 ns to one clock-gate enable and two flops
+``pts_tready``                      4.5            2.39 ns to one clock-gate enable and three flops
 ``pts_tdata``, ``tvalid``, ``tlast`` 4.5           2.39 ns from the output registers
 ``imu_data``, ``imu_valid``         4.2            2.69 ns to the pin registers
 ``imu_ready``                       4.2            2.69 ns from its register
@@ -1088,9 +1088,10 @@ into a capture flop must carry at the fast corner the delay S that its clock has
 the hold repair of the flow mends it. The resets are held inactive in shift mode by the
 test-mode bypass of every reset copy.
 
-Latency. The matcher's score unit gains one stage (section RTL changes), so each pass takes
-one cycle more: the ``latency`` run gives 91 cycles against the bound of 112, and the line
-figure stays 2,048 cycles.
+Latency. The matcher's score unit gains one stage (section RTL changes), so the contact and
+messenger decisions of section Matcher fold each fall one cycle later. The worst case of
+section Timing and latency becomes 2 (F + 1)(N - 1) + 49 cycles, 91 at N = 8 and F = 2, which the
+``latency`` run gives against the bound of 112. The line figure stays 2,048 cycles.
 
 Clock plan
 ~~~~~~~~~~

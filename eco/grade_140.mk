@@ -168,7 +168,7 @@ g140-picture: $(G140_FINAL_GDS)
 	DEF=$(G140_FINAL_DEF) IMAGE=$(G140)/layout.png DIE_ONLY=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	    flow/layout_picture.tcl > $(G140)/layout_picture.log 2>&1
 	$(PYTHON) scripts/mark_cells.py --image $(G140)/layout.png --def $(G140_FINAL_DEF) \
-	    --clock-group 'SRAM capture registers' '^skew_[0-9]+_clk$$' \
+	    --clock-group 'SRAM capture registers' '^skew_[0-9]+_clk[0-9]*$$' \
 	    --group 'point-stream output bank' '^u_out_queue\.pts_tdata' -o $(G140)/layout_marked.png
 	convert $(G140)/layout_marked.png -colors 64 PNG8:runs/layout_140.png
 

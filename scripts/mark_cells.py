@@ -2,7 +2,8 @@
 """Marks groups of placed cells on a layout picture that covers exactly the die.
 
 A group is the instances whose names match a pattern, or the registers clocked from nets whose names
-match one. Each cell is drawn as a small square in its group's colour, with a legend in the corner.
+match one. Each cell is drawn as a small square in its group's colour (white, cyan, yellow, orange in
+the order given), and the colours are printed.
 
     python3 scripts/mark_cells.py --image IN.png --def FINAL.def \
         --clock-group 'SRAM capture registers' '^skew_\\d+_clk$' \
@@ -13,8 +14,8 @@ import re
 import subprocess
 import sys
 
-COLOURS = ["#ff00ff", "#00ffff", "#ffff00", "#ff8000"]
-DOT_PX = 2
+COLOURS = ["#ffffff", "#00ffff", "#ffff00", "#ff8000"]
+DOT_PX = 3
 
 
 def components(text):
@@ -73,7 +74,6 @@ def main():
         sys.exit("mark_cells: no group given")
 
     draw = []
-    legend = []
     for index, (label, names) in enumerate(groups):
         if not names:
             sys.exit(f"mark_cells: group '{label}' matches no placed cell")
@@ -86,10 +86,8 @@ def main():
             cx, cy = x / scale, height - y / scale
             dots.append(f"rectangle {cx - DOT_PX:.1f},{cy - DOT_PX:.1f} {cx + DOT_PX:.1f},{cy + DOT_PX:.1f}")
         draw += ["-fill", colour, "-stroke", colour, "-draw", " ".join(dots)]
-        legend += ["-fill", colour, "-stroke", "none", "-pointsize", "16",
-                   "-annotate", f"+10+{24 + 20 * index}", f"{label} ({len(names)})"]
-        print(f"{label}: {len(names)} cells")
-    subprocess.run(["convert", args.image, *draw, *legend, args.output], check=True)
+        print(f"{label}: {len(names)} cells in {colour}")
+    subprocess.run(["convert", args.image, *draw, args.output], check=True)
     print(f"wrote {args.output}")
 
 
