@@ -506,3 +506,116 @@ runs, ``wear_layers`` among them, pass on it.
      - Found at the first sign-off of the layout, not by the review: with the bit inside the point information, synthesis restructured the wear spread's two multipliers, and sign-off's equivalence left 16 registers (``interpolate_spread``) undecided against the layout, which keeps the wear revision's structure
      - The bit moves in a shift register beside the point information. Equivalence then decides every register, in 104 s
      - run 20 (``equiv``)
+
+140 MHz grade
+-------------
+
+The budget review of the grade's plan found three faults before any layout (G1 to G3), and
+the plan in doc/specification.rst (section 140 MHz grade) was written with their fixes. A
+reviewer who had written neither the plan, the RTL change nor the scripts then read that
+section, ``eco/grade_140.patch``, the grade's layout scripts, constraints and sign-off files,
+and change 1's released RTL (the form that C9 says was not reviewed). The reviewer ran the
+14 testbench runs at 7.142 ns on a copy with counters added, the clock tree check and the
+layout comparison on a routed trial of the grade (run 26 before its hold repair), and read
+the trial's sign-off reports. The reviewer did not read the testbench source, tools/, the
+flow scripts shared with the released levels, ``eco/spares.tcl`` or ``eco/hold_eco.tcl``,
+and ran neither gate-level simulation nor equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - fault
+     - A 0.5 ns macro clock advance left the cal0, cal1, hist0 and hist1 reads short by up to 0.08 ns at 7.142 ns
+     - About 0.75 ns between each 512-word macro's clock pin and its capture flops, made by delaying the capture flops' leaves after the tree (``eco/grade_post_cts.tcl``)
+     - run 26: every read meets setup at the slow corner, the worst cal0's at +0.248 ns; the clock tree check's capture groups 0.675 to 0.738 ns
+   * - G2
+     - fault
+     - An early clock branch for the point-stream port registers would fail sign-off's port register check and take time from ``pts_tready``, the path that fails
+     - No early branch. ``pts_tdata`` is clocked through one gate whose enable is the load condition, so ``pts_tready`` reaches one gate enable and three flops
+     - run 26: ``clocks`` port skew 0.048 ns of 0.5, ``pts_tready`` to the gate at +0.757 ns
+   * - G3
+     - fault
+     - A register inside the matcher's add-compare-select loop doubles the cycles per anti-diagonal and raises latency from 90 to about 120 cycles, over 112
+     - The subtraction moves into a fourth score stage, one diagonal ahead of the loop, which then adds one addend
+     - runs ``latency`` and ``matcher_ties``: 91 cycles; ``equiv`` of run 26
+   * - R1
+     - gap
+     - On the routed trial cal0's capture flops sit 0.660 ns after its clock pin, 0.010 ns inside the own check's band of 0.65 to 0.95 ns, and the plan's 0.75 ns is not reached on any macro (0.66 to 0.73 ns)
+     - The final layout gives 0.675 to 0.738 ns, which the specification now states. The band's floor stays at 0.65 ns, since the worst read needs 0.58 ns. A trim buffer aimed at 0.80 ns was tried and overshot to 0.85 to 0.94 ns at the tree, so it was not kept
+     - the clock tree step of ``make g140-signoff``
+   * - R2
+     - remark
+     - The worst removal is on the delayed slope capture flops (+0.258 ns at the fast corner), whose reset tree repair cannot reach, and the specification's removal sentence did not name them
+     - The specification names them and the figure
+     - ``slack`` removal at the fast corner
+   * - R3
+     - gap
+     - The trial's sign-off ran only electrical, slack and clocks
+     - Run 26 was signed off in full: every check passed but ``frozen``, whose base DEF was not built yet and which passed when run alone, and ``record``, which needs the grade's rows
+     - run 26; the release run
+   * - R4
+     - remark
+     - The layout comparison reports seven routing blockages over the keep-out that the base lacks. They come from the frame, as for the wear revision
+     - None. ``g140-match`` compares with the base's routed DEF (build/flow/routed.def), which has them
+     - ``g140-match``; sign-off's ``frozen``, ``macros`` and ``grid``
+   * - R5
+     - remark
+     - ``pts_tready`` reaches four endpoints (the gate, ``spare_valid``, ``pts_tvalid``, ``popped``), not a gate and two flops
+     - The specification's port table says three flops
+     - ``slack`` setup at the slow corner
+   * - R6
+     - remark
+     - The crossing entry for chain 7 names the pclk flop that this placement ends the chain with
+     - None, as for the other levels
+     - ``crossings``
+   * - R7
+     - gap
+     - The reset's assertion through the copies and their trees is not timed, so no figure shows when the macro enables fall after the edge
+     - Measured once, with the timer's clear arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's ``A_MEN`` through ``triangulate_slope_reset_copy``, its tree and ``mem_enable`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at the fast corner. Sign-off does not time this path, and no run repeats the report
+     - the report above; a gate-level simulation of a reset during a table write (not run)
+   * - R8
+     - gap
+     - The IMU pin stage holds by reading and by counters, but the failure of a first version with ``imu_ready`` on the free clock was never explained, and no run is known to hold ``imu_valid`` high back to back across a sample
+     - Open
+     - a run with ``imu_valid`` held high back to back and across a core reset
+   * - R9
+     - remark
+     - The specification's schedule (four score stages, latency 2 (F + 1)(N - 1) + 48) did not follow the grade
+     - The grade's section gives + 49 and names the later decisions
+     - runs ``latency``, ``matcher_ties``
+   * - R10
+     - remark
+     - ``spare_data`` is now also written when the head is popped with the spare empty. The written word is never read
+     - None
+     - runs ``queue``, ``workload``
+   * - R11
+     - remark
+     - Test mode bypasses every reset copy, so scan test does not cover the copies or their release
+     - None. The ``resets`` run is their only coverage
+     - run ``resets``
+   * - R12
+     - remark
+     - Hold in both modes and the moved scan chain ends hold (+0.077 ns, scan links into capture flops +0.109 ns)
+     - None
+     - ``slack`` hold, ``clocks`` port skew
+   * - R13
+     - remark
+     - Each 512-word macro's read data reaches only its own capture bank, and no macro input is launched from a delayed flop
+     - None
+     - ``slack`` setup
+
+On change 1's released form the reviewer found the rule of section Change 1 met:
+``result_layer`` is written on the result track's enable with ``state != CONTACT_CHAIN``, so a
+contact step writes 0, a messenger step and the marker word write 1, and the held last
+contact word keeps 0. Every triangulation stage after the request stage loads on every edge
+of the same gated clock, and ``layer_pipe`` does the same, so the bit stays with its point
+through the second read of a straddled pair and is cleared by a core reset with the rest.
+One gap stays open: no run is known to hold a messenger point over the limit that also takes
+the second read.

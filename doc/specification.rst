@@ -1081,7 +1081,10 @@ camera inputs                       3.0            3.89 ns to the first register
 
 Recovery and removal. The core reset and its copies are released by flops on the balanced
 tree, so a reset pin has the period less the recovery time (about 0.29 ns) and the
-uncertainty, about 6.6 ns, from the copy's clock. Removal is met by the tree's own delay.
+uncertainty, about 6.6 ns, from the copy's clock. Removal is met by the tree's own delay, but
+for the slope units' 128 capture flops, the only capture flops with a reset: their clock comes
+about 0.29 ns late at the fast corner, which counts against removal one for one (+0.258 ns on
+the routed trial of run 26).
 
 Hold in shift mode. Scan shift runs at 40 ns, so setup is never at risk, but a chain link
 into a capture flop must carry at the fast corner the delay S that its clock has there, and
@@ -1116,7 +1119,9 @@ other registers                        about   insertion 2.2 ns or less, skew 0.
                                        13,000
 ====================================== ======= ===============================================
 
-The capture flops are 64 for cal0, cal1 and outq each and 32 for hist0 and hist1. The clock is
+The capture flops are 64 for cal0, cal1 and outq each and 32 for hist0 and hist1. The tree gives
+the delay in coarse steps, and the routed layout of run 26 gives 0.675 to 0.738 ns (cal0 the
+least), about 0.03 ns less than the estimate at the tree. The clock is
 never given a latency or an ideal arrival in the constraints: the delay exists only in the
 tree and sign-off measures it. The scan stitching is that of the released levels, and
 ``eco/scan_ends.tcl`` then swaps a capture flop at a chain's first or last place with the
