@@ -1068,16 +1068,16 @@ every port register within 0.5 ns of that mean (3% of the period, or 0.5 ns, wit
 capture flops, clocked about 0.75 ns late, must therefore never be port registers, and a scan
 chain's first or last flop is one (section Clock plan). The budgets left inside the block are:
 
-=================================== ============== ==========================================
-Port                                Outside (ns)   Inside the block at 7.142 ns
-=================================== ============== ==========================================
-camera inputs                       3.0            3.89 ns to the first register
-``cam0_tready``, ``cam1_tready``    3.0            a register, through the test-mode bypass
-``pts_tready``                      4.5            2.39 ns to one clock-gate enable and three flops
-``pts_tdata``, ``tvalid``, ``tlast`` 4.5           2.39 ns from the output registers
-``imu_data``, ``imu_valid``         4.2            2.69 ns to the pin registers
-``imu_ready``                       4.2            2.69 ns from its register
-=================================== ============== ==========================================
+==================================== ============ ================================================
+Port                                 Outside (ns) Inside the block at 7.142 ns
+==================================== ============ ================================================
+camera inputs                        3.0          3.89 ns to the first register
+``cam0_tready``, ``cam1_tready``     3.0          a register, through the test-mode bypass
+``pts_tready``                       4.5          2.39 ns to one clock-gate enable and three flops
+``pts_tdata``, ``tvalid``, ``tlast`` 4.5          2.39 ns from the output registers
+``imu_data``, ``imu_valid``          4.2          2.69 ns to the pin registers
+``imu_ready``                        4.2          2.69 ns from its register
+==================================== ============ ================================================
 
 Recovery and removal. The core reset and its copies are released by flops on the balanced
 tree, so a reset pin has the period less the recovery time (about 0.29 ns) and the
@@ -1149,20 +1149,25 @@ RTL changes
 Each change answers a path of the 1.4 base's slow-corner report at 8.333 ns (slack there, and
 on the same layout at 7.142 ns):
 
-==================================== ======================================= ====================
-Change                               Path that asks for it                   Slack (8.333 / 7.142)
-==================================== ======================================= ====================
-``score = score_base - score_penalty`` matcher score registers to the rows'  +0.680 / -0.511
-registered in a fourth score stage;  recursion registers ``u_row.total`` and
-the row adds one addend in its loop  ``latest`` (289 endpoints)
-IMU inputs registered at the pins    ``imu_valid`` (4.2 ns) into             +1.26 / +0.07
-(``imu_taken``, ``imu_beat``)        ``u_roll_kalman.y``
-29 registered reset copies, ready    ``u_core_reset.stage2`` to about 11,000 recovery misses on
-outputs from their own copies        reset pins and ``cam*_tready``          8 pins
-``pts_tdata`` clocked through one    ``pts_tready`` (4.5 ns) to the enables  +0.974 / -0.217
-clock gate whose enable is the load  of ``pts_tdata[55..63]``
-condition
-==================================== ======================================= ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Change
+     - Path that asks for it
+     - Slack at 8.333 / 7.142 ns
+   * - ``score = score_base - score_penalty`` registered in a fourth score stage, so the row adds one addend in its loop
+     - matcher score registers to the rows' recursion registers ``u_row.total`` and ``latest`` (289 endpoints)
+     - +0.680 / -0.511
+   * - IMU inputs registered at the pins (``imu_taken``, ``imu_beat``)
+     - ``imu_valid`` (4.2 ns) into ``u_roll_kalman.y``
+     - +1.26 / +0.07
+   * - 29 registered reset copies, ready outputs from their own copies
+     - ``u_core_reset.stage2`` to about 11,000 reset pins and ``cam*_tready``
+     - recovery misses on 8 pins at 7.142
+   * - ``pts_tdata`` clocked through one clock gate whose enable is the load condition
+     - ``pts_tready`` (4.5 ns) to the enables of ``pts_tdata[55..63]``
+     - +0.974 / -0.217
 
 No register is put inside the matcher's add-compare-select loop. One there would double the
 cycles per anti-diagonal (19 to 34 per pass at N = 8), and latency would rise from 90 to about
