@@ -9,8 +9,10 @@ vehicle. The wear revision, change 1 (level ``pantin_cgp_wear_eco1``), sets ``wo
 contact points only (section Change 1 of the specification). It is made in the metal and
 via layers of the wear revision, so it takes the wear revision's front-end masks, and it
 replaces the wear revision in the vehicles that take it once the rail operator accepts the
-wear method. Any revision can replace another in a top level without a change of
-floorplan, power or routing at the top.
+wear method. The 140 MHz grade (level ``pantin_cgp_140``) is change 1's function laid out
+again for a 7.142 ns ``clk`` in the same frame (section 140 MHz grade of the specification).
+It has its own cells and its own front-end masks. Any revision or grade can replace another in
+a top level without a change of floorplan, power or routing at the top.
 
 Views
 -----
@@ -148,6 +150,12 @@ base      pclk    0.365 to 0.372   0.238 to 0.246   0.168 to 0.176
 wear      clk     1.617 to 1.785   1.033 to 1.132   0.702 to 0.774
 wear      pclk    0.362 to 0.366   0.235 to 0.242   0.166 to 0.174
 ========= ======= ================ ================ ================
+
+The grade's views are under build/views/g140. Its timing models and SDC take ``clk`` at
+7.142 ns: the constraints read ``CORE_PERIOD``, which the top level sets to 7.142 for the grade.
+Inside the grade, the flops that capture the 512-word SRAMs' read data are clocked about
+0.7 ns after the rest, which its models carry. Its reset copies release every unit one
+``clk`` cycle later than in the other levels, and the camera ready outputs with them.
 
 The top level balances its own ``clk`` tree against these figures. The wear revision's
 ``clk`` tree is about 140 ps longer at its shortest branch and its ``pclk`` tree within 5 ps

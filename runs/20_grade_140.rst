@@ -102,8 +102,11 @@ Failed or not checked
 
 * The floorplan check fails on the placed share: 1,653,651 um2 of cells over 2,751,326 um2 is 60.1%,
   over the 58.8% that the base's growth gives. The grade grows by 11.7% from the floorplan, against
-  8.0% for the wear revision, from the reset tree, the capture delay cells and the repair at
-  7.142 ns with its 0.1 ns margin. No layout with a smaller margin was tried.
+  8.0% for the wear revision, from the reset tree, the capture delay cells, the repair at
+  7.142 ns with its 0.1 ns margin, and the spares: the wear revision's spare plan placed 332 groups
+  (5,256 cells, 56,900 um2) in the grade against 194 groups (34,876 um2) in the wear revision, since
+  its regions follow the registers that the patterns name. No layout with a smaller margin or a
+  trimmed spare plan was tried.
 * A trim buffer aimed at 0.80 ns of capture delay was tried on run 26's configuration and gave 0.85
   to 0.94 ns at the tree, close to the band's top, so it was dropped unjudged.
 * Runs 24 and 25 were not kept: their layouts were overwritten, and their overflow and router

@@ -2,7 +2,7 @@
 
 Pantin-CGP is the catenary geometry processor of a train-roof overhead-line inspection
 ASIC. It takes one 4,096-pixel line from each of two upward-looking line-scan cameras every
-2,048 cycles of its 120 MHz core clock, finds the contact and messenger wires in each line,
+2,048 cycles of its 120 MHz core clock (140 MHz in its faster grade), finds the contact and messenger wires in each line,
 pairs the two views by dynamic programming, triangulates each pair through per-camera
 calibration tables, rotates the result by the carbody roll from an IMU-fed Kalman filter,
 and sends height and stagger as 64-bit points on an AXI4-Stream port. Tables and settings
@@ -15,9 +15,10 @@ The picture is the routed wear revision of run 17, with its 194 spare cell group
 yellow: seven SRAMs, the keep-out at the north-east corner, pins on the west, east and
 south edges. The base revision has the same outline, pins, keep-out, macros and grid
 (runs/layout.png), and no spares. runs/layout_wear_eco1.png marks the 12 groups whose spares
-change 1 used.
+change 1 used. runs/layout_140.png is the 140 MHz grade of run 26, with the 256 flops that
+capture the 512-word SRAMs' read data in white and the point-stream output bank in cyan.
 
-The block comes in three revisions in one frozen outline. The **base** revision (the RTL
+The block comes in three revisions and a faster grade in one frozen outline. The **base** revision (the RTL
 frozen at commit `9b5f2b9`) goes into measurement-only vehicles. The **wear** revision adds
 the contact-wire wear measurement of the specification's late change: each candidate's
 width at half amplitude, scaled to millimetres at the triangulated height, averaged over
@@ -32,7 +33,16 @@ width is its diameter and not wear (doc/specification.rst, section Change 1). It
 patch (eco/wear_eco1.patch) made in the metal and via layers of the wear revision's final
 database from 23 of its spare cells, so it takes the wear revision's front-end masks. The
 rail operator's acceptance of the wear method would ship change 1 in place of the wear
-revision.
+revision. The **140 MHz grade** (level `pantin_cgp_140`) is change 1's function laid out again
+for a 7.142 ns core clock in the base's frame, with the wear revision's spare plan, so that the
+block takes a line pair every 2,048 cycles at 68.4 kHz (doc/specification.rst, section 140 MHz
+grade). It changes the RTL by a third patch (eco/grade_140.patch): the matcher's score
+subtraction moves into a fourth score stage so that the rows' loop adds one addend (latency 90
+to 91 cycles), the IMU inputs are registered at the pins, every unit is reset from a registered
+copy of the core reset and the camera ready outputs from copies of their own, and the
+point-stream word is clocked through one gate that `pts_tready` enables. Its layout delays the
+clock of the 256 flops that capture the 512-word SRAMs' read data by about 0.7 ns, builds a
+buffer tree under every reset copy and keeps the scan chain ends off those flops.
 
 **What is signed off.** Release 1.4 is this commit. Its figures come from one `make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `14e4540`, which differs from
@@ -57,20 +67,29 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** Nothing is listed in signoff/pending. All revisions are 2.2 to 2.3 times
-the planned cell counts of 31,000 and 33,500 (section Targets). The rtl check rests on
-random cycles for 757 (base), 783 (wear) and 796 (change 1) of its compare points, and
-equivalence is proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw
-and 20 and 92 of the wear's and change 1's (and 109 in run 20) survive with written arguments
-(tb/README.rst, section Mutants), and no case puts a track exactly at the matcher's reach.
-Sign-off's bench takes twelve runs at most, so change 1's level leaves out `wear_widths`,
-which `make eco1-bench` runs with the other twelve. The review of change 1 read the RTL's
-first form, not the released one. The chip's fill over the block and its density are not
-checked here. The largest N within the latency limit is 11 for the wear revisions, against
-18 for the base. The spares take 2.2% of the routed cell area, and a stage of more than two
-bits is not served by them. The routing detour of an ECO net was not measured. The release
-DRC leaves out the deck's extra rules and its density rules; `make drc-extra` ran the extra
-rules on the base and the wear revision, and run 20 ran them on change 1.
+**What is open.** Nothing is listed in signoff/pending. The 140 MHz grade fails the project's
+floorplan check on the placed share (60.1% against the 58.8% bar that the base's growth gives),
+although it meets the utilization rule at the floorplan (53.3% against 55%): its reset tree,
+capture delay cells, repair at 7.142 ns and a larger spare plan (332 groups against the wear
+revision's 194) grow it by 11.7% from the floorplan (runs/20_grade_140.rst). `make signoff`
+therefore exits 1 on that check. The grade's capture delay comes out at 0.68 to 0.74 ns routed,
+a little short of the plan's 0.75 ns and inside the own check's band of 0.65 to 0.95 ns. The
+reset's assertion path to the SRAM enables is not a sign-off item (read once: +0.354 ns). The
+grade's mutants 2, 14 and 96 survive without a test, no run holds `imu_valid` high back to back
+across a sample, and no run has a messenger point over the limit that takes the second read
+(doc/design_review.rst, R7, R8 and change 1). All revisions are 2.2 to 2.3 times the planned cell
+counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
+(base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
+proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw and 20 and 92 of the
+wear's and change 1's survive with written arguments (tb/README.rst, section Mutants). Sign-off's
+bench takes twelve runs at most, so change 1's level leaves out `wear_widths`, and the grade's
+leaves out `wear_widths` and `track_reach`; `make eco1-bench` and `make g140-bench` run them. The
+chip's fill over the block and its density are not checked here. The largest N within the
+latency limit is 11 for the wear revisions and the grade, against 18 for the base. The spares
+take 2.2% of the wear revision's routed cell area, and a stage of more than two bits is not
+served by them. The routing detour of an ECO net was not measured. The release DRC leaves out
+the deck's extra rules and its density rules; `make drc-extra` ran the extra rules on the base
+and the wear revision, run 20 on change 1 and run 26 on the grade.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 (doc/specification.rst, section RTL freeze).
@@ -82,29 +101,29 @@ another source is named. The base's equal those of runs 7, 9, 12, 15 and 18, the
 revision's those of runs 17 and 19, and change 1's those of run 20. The block is one flat
 level, so its flat timing is the level's own timing.
 
-| Target (specification) | Limit | Base | Wear | Wear, change 1 | Where |
-|---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.636 ns | +0.599 ns | +0.599 ns | sign-off `slack` |
-| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | sign-off `slack` |
-| APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | every mode and corner | sign-off `slack` |
-| Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | bench run `workload` |
-| Latency, last pixel to first point | 112 cycles | 72 | 90 | 90 | bench run `latency` |
-| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | sign-off `ir`, doc/integration.rst |
-| Power at the workload (typical) | | 23.4 mW | 29.0 mW | 29.0 mW | sign-off `power` |
-| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | sign-off `clocks` |
-| DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| DRC with the deck's extra rules | none | 0 | 0 | 0 | `make drc-extra`; run 20 |
-| Metal-only change: cells added, removed, moved, resized | 0 | | | 0, 0, 0, 0 | sign-off `frozen` (`base_layers`) |
-| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | `scripts/check_spares.py` |
-| Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | `make cells`, `make wear-cells` |
-| Utilization at the floorplan | 50%; at most 55% | 50.0% | 52.2% | as the wear revision | `scripts/check_utilization.py` |
-| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | `make check-floorplan` |
-| Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | the same | sign-off `placement`, `frozen` |
-| Pins, pin order, keep-out, macros, grid | as the base | | equal | equal | `make wear-match`, `make eco1-match`, `make check-views` |
-| Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | blockages | `make check-floorplan` |
-| Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,631 to 1,632 | 1,631 to 1,649 | `make scan-shift` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.1% | 99.4%, 98.0% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Target (specification) | Limit | Base | Wear | Wear, change 1 | 140 MHz grade | Where |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; 7.142 ns for the grade | +0.636 ns | +0.599 ns | +0.599 ns | +0.117 ns at 7.142 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | +0.085 ns | sign-off `slack` |
+| APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | every mode and corner | every mode and corner | sign-off `slack` |
+| Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | bench run `workload` |
+| Latency, last pixel to first point | 112 cycles | 72 | 90 | 90 | 91 | bench run `latency` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | 0.12% (1.39 mV) | sign-off `ir`, doc/integration.rst |
+| Power at the workload (typical) | | 23.4 mW | 29.0 mW | 29.0 mW | 34.3 mW | sign-off `power` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.86 ns, 852 ps with the capture delay; 160 ps among the other registers, capture flops 0.68 to 0.74 ns after their SRAM (own check) | sign-off `clocks` |
+| DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| DRC with the deck's extra rules | none | 0 | 0 | 0 | 0 (run 26) | `make drc-extra`; run 20 |
+| Metal-only change: cells added, removed, moved, resized | 0 | | | 0, 0, 0, 0 |  | sign-off `frozen` (`base_layers`) |
+| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 332 groups, 5,256 cells, 56,900 um2 | `scripts/check_spares.py` |
+| Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | 76,024 logic cells | `make cells`, `make wear-cells`, `make g140-cells` |
+| Utilization at the floorplan | 50%; at most 55% | 50.0% | 52.2% | as the wear revision | 53.3% | `scripts/check_utilization.py` |
+| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | 60.1%, over the bar | `make check-floorplan` |
+| Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | the same | the same | sign-off `placement`, `frozen` |
+| Pins, pin order, keep-out, macros, grid | as the base | | equal | equal | equal | `make wear-match`, `make eco1-match`, `make g140-match`, `make check-views` |
+| Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | blockages | blockages | `make check-floorplan` |
+| Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,631 to 1,632 | 1,631 to 1,649 | 1,656 to 1,657 | `make scan-shift` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.1% | 99.4%, 98.0% | 99.4%, 94.4% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
 The cell count is 2.3 times the
 planned 31,000 at the smallest accepted CANDIDATES. The count at N = 8, 10 and 12 was
@@ -120,8 +139,9 @@ bench, coverage and mutants; the locked goals need the layout and are judged by 
 signoff`), the flow through global placement with the floorplan checks, the equivalence of
 that netlist with the RTL, `signoff run --early` on the placed DEF, the synthesized cell
 count, the four-state reset check, the scan shift simulation, and the patches of the wear
-revision and of change 1 applied, each with its lock, design and bench checks, and all 13
-testbench runs of change 1.
+revision, of change 1 and of the 140 MHz grade applied, each with its lock, design and bench
+checks and `signoff run --early` on its synthesized netlist, all 13 testbench runs of change 1
+and the run `track_reach` on it, and all 14 runs of the grade at 7.142 ns.
 
 | Target | Result |
 |---|---|
@@ -135,9 +155,12 @@ testbench runs of change 1.
 | `make function`, `make wear-function` | sign-off's function group of each revision |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-finish` | change 1 under build/eco1/: its sources, the reference synthesis, the spare plan and the metal-only stage on the wear revision's final database |
 | `make eco1-bench`, `make eco1-function`, `make eco1-match` | change 1's 13 testbench runs, its function group, and its layout against the base |
+| `make g140-src`, `make g140-synth`, `make g140-place` ... `make g140-finish` | the 140 MHz grade under build/g140/, synthesized and laid out at 7.142 ns in the base's frame |
+| `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 14 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack |
+| `make g140-picture` | the grade's layout with the SRAM capture flops and the point-stream output bank marked (runs/layout_140.png) |
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
-| `make signoff` | the three levels from a clean checkout to GDS, their whole sign-off runs, the own checks on each, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
-| `make views`, `make check-views` | hand-off views of the three levels under build/views/ with the spare lists, their comparison with the base, the abstract check for the top level and the spare list checks (doc/integration.rst) |
+| `make signoff` | the four levels from a clean checkout to GDS, their whole sign-off runs, the own checks on each, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
+| `make views`, `make check-views` | hand-off views of the four levels under build/views/ with the spare lists, their comparison with the base, the abstract check for the top level and the spare list checks (doc/integration.rst) |
 | `make drc-extra` | the DRC with the deck's extra rules on both revisions' final GDS, once, under build/so_drc_extra/ |
 | `make wear-picture` | the wear layout with its spare groups marked (runs/layout_wear.png) |
 | `make scan-shift`, `make xprop`, `make clock-tree` | the project's own checks (checks/README.rst) |
@@ -158,8 +181,8 @@ OpenROAD, Yosys, Verilator, KLayout, the IHP SG13G2 PDK, and Python 3 with pytes
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | floorplan, power grid, pin, scan and check scripts, flow settings |
 | checks/ | own checks: scan shift, four-state reset, clock tree |
-| eco/ | the wear revision and change 1: their patches, own testbench cases, design files, frame, flow settings, spare plan and metal-only stage |
-| signoff/ | sign-off configurations of the three levels, locked limits, pending items |
+| eco/ | the wear revision, change 1 and the 140 MHz grade: their patches, own testbench cases, design files, frame, flow settings, spare plan and metal-only stage |
+| signoff/ | sign-off configurations of the four levels, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run records and the layout picture |
 | tools/ | everything that names the team's tools |
