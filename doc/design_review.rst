@@ -583,8 +583,8 @@ and ran neither gate-level simulation nor equivalence.
    * - R8
      - gap
      - The IMU pin stage holds by reading and by counters, but the failure of a first version with ``imu_ready`` on the free clock was never explained, and no run is known to hold ``imu_valid`` high back to back across a sample
-     - Open
-     - a run with ``imu_valid`` held high back to back and across a core reset
+     - The run ``imu_handshake`` (``eco/imu_cases.py``) offers chains of two to four samples back to back and lands the filter's reset on the edge that takes a sample. It passes on the grade and fails when ``imu_taken`` loses its reset or ``imu_ready`` stays high after a take. The first version's failure stays unexplained
+     - run ``imu_handshake`` in ``make g140-bench``
    * - R9
      - remark
      - The specification's schedule (four score stages, latency 2 (F + 1)(N - 1) + 48) did not follow the grade

@@ -117,6 +117,8 @@ Failed or not checked
 * Sign-off's mutant draw on the grade caught 28 of 30 and 18 of 20 (control). The survivors are 2
   (``u_peak0.precedes`` never reset), 14 (``u_roll_kalman.imu_taken`` never reset), 92 (the line
   receiver's error count, argued in tb/README.rst) and 96 (``matcher_lower_reset_copy`` never reset).
-  No run resets the core in the cycle after an IMU sample is taken, and the rows behind the lower
-  reset copy rewrite their registers at the start of each pass, so neither missing reset shows at a
-  port. Survivor 2 was not analysed. None of 2, 14 and 96 has a test yet.
+  The rows behind the lower reset copy rewrite their registers at the start of each pass, so the
+  missing reset of 96 does not show at a port. Survivor 2 was not analysed, and neither has a test.
+  For 14 the run ``imu_handshake`` (``eco/imu_cases.py``, added after run 26) lands the filter's
+  reset on the edge that takes a sample and fails on that mutant, but sign-off's twelve runs can't
+  hold it, so ``make g140-bench`` runs it.
