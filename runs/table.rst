@@ -36,6 +36,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 24   grade, change 1 RTL     routed           -0.023    -0.023   met       —          —       not kept        ``20_grade_140.rst``
 25   grade, grade RTL        routed           -0.033    -0.033   +0.085    —          —       not kept        ``20_grade_140.rst``
 26   grade, reset tree       GDS              +0.117    0        +0.085    8          0       2,319,653       ``20_grade_140.rst``
+27   6aa7a33, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``21_release_1_5.rst``
+28   6aa7a33, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``21_release_1_5.rst``
+29   6aa7a33, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``21_release_1_5.rst``
+30   6aa7a33, grade release  GDS              +0.117    0        +0.085    8          0       2,319,653       ``21_release_1_5.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -73,5 +77,6 @@ route, which prints no overflow table, and its detailed route ended with no viol
 release 1.4: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of ``14e4540``.
 Runs 24 to 26 are the 140 MHz grade at 7.142 ns, judged by sign-off on the routed layout before the hold
 repair (runs 24 and 25) or in full on the final layout (run 26), whose hold is given. Runs 24 and 25 were
-overwritten before their router figures were read.
+overwritten before their router figures were read. Runs 27 to 30 are release 1.5: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of ``6aa7a33``.
 

@@ -44,19 +44,20 @@ point-stream word is clocked through one gate that `pts_tready` enables. Its lay
 clock of the 256 flops that capture the 512-word SRAMs' read data by about 0.7 ns, builds a
 buffer tree under every reset copy and keeps the scan chain ends off those flops.
 
-**What is signed off.** Release 1.4 is this commit. Its figures come from one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `14e4540`, which differs from
-this commit only in documents, run records and the line numbers of the two patch hunks that
-edit tb/README.rst (runs 21 to 23, 79 minutes, runs/19_release_1_4.rst). It ended
-`SIGNOFF PASS pantin_cgp: 30 passed` for the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed`
-for the wear revision and `SIGNOFF PASS pantin_cgp_wear_eco1: 31 passed` for change 1, all
-with the release bars, and the command exited 0. Change 1's `frozen` check held it to the wear
-revision's final database with `base_layers`: no cell added, removed, moved or resized, fill
-included. The own checks passed on all three: scan shift through all eight chains, the
-four-state reset check, the clock tree report, the floorplan check, the layout comparison
-with the base, the wear revision's utilization, and the comparison, abstract check and spare
-list check of the views. The base's and the wear revision's figures equal release 1.3's
-(runs 18 and 19), and change 1's those of run 20.
+**What is signed off.** Release 1.5 is this commit. Its figures come from one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `6aa7a33` (runs 27 to 30, 111
+minutes, peak memory 23.6 GB, runs/21_release_1_5.rst). The commits after it add the grade's bench
+run `imu_handshake`, documents and run records. It ended `SIGNOFF PASS pantin_cgp: 30 passed` for
+the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, `SIGNOFF PASS
+pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed` for the
+140 MHz grade, all with the release bars. The command exited non-zero on one own check, the
+grade's placed share (60.1% against the project's 58.8% bar, see What is open). Every other own
+check passed on all four levels: scan shift through all eight chains, the four-state reset check,
+the clock tree report (with the grade's sink groups), the floorplan checks, utilization, the
+layout comparison with the base, and the comparison, abstract check and spare list check of the
+views. The final DEFs of the base, the wear revision and change 1 equal release 1.4's byte for
+byte, and the grade's equals run 26's. The grade meets 7.142 ns with +0.117 ns of setup and
++0.085 ns of hold, at 34.3 mW.
 
 Change 1 adds 17 registers and five gates. `eco/wear_eco1_plan.py` makes each from the
 nearest spare of its kind (17 flops, three multiplexers, a NAND, a NOR and a tie-low cell),
@@ -96,9 +97,10 @@ The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 
 ## Targets
 
-Figures are from the release run of commit `14e4540` (runs 21 to 23 of runs/table.rst), unless
-another source is named. The base's equal those of runs 7, 9, 12, 15 and 18, the wear
-revision's those of runs 17 and 19, and change 1's those of run 20. The block is one flat
+Figures are from the release run of commit `6aa7a33` (runs 27 to 30 of runs/table.rst), unless
+another source is named. The base's equal those of runs 7, 9, 12, 15, 18 and 21, the wear
+revision's those of runs 17, 19 and 22, change 1's those of runs 20 and 23, and the grade's those
+of run 26. The block is one flat
 level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Wear, change 1 | 140 MHz grade | Where |
