@@ -76,13 +76,14 @@ revision's 194) grow it by 11.7% from the floorplan (runs/20_grade_140.rst). `ma
 therefore exits 1 on that check. The grade's capture delay comes out at 0.68 to 0.74 ns routed,
 a little short of the plan's 0.75 ns and inside the own check's band of 0.65 to 0.95 ns. The
 reset's assertion path to the SRAM enables is not a sign-off item (read once: +0.354 ns). The
-grade's mutants 2 and 96 survive without a test (mutant 14 is caught by the run `imu_handshake`,
-which sign-off's twelve runs can't hold), and no run has a messenger point over the limit that takes the second read
+grade's mutant 14 is caught only by the run `imu_handshake`, which sign-off's twelve runs can't hold,
+and no run has a messenger point over the limit that takes the second read
 (doc/design_review.rst, R7, R8 and change 1). All revisions are 2.2 to 2.3 times the planned cell
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
 (base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
-proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw and 20 and 92 of the
-wear's and change 1's survive with written arguments (tb/README.rst, section Mutants). Sign-off's
+proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw, 20 and 92 of the
+wear's and change 1's, and 2, 92 and 96 of the grade's survive with written arguments
+(tb/README.rst, section Mutants). Sign-off's
 bench takes twelve runs at most, so change 1's level leaves out `wear_widths`, and the grade's
 leaves out `wear_widths`, `track_reach` and `imu_handshake`; `make eco1-bench` and `make g140-bench` run them. The
 chip's fill over the block and its density are not checked here. The largest N within the
