@@ -233,7 +233,7 @@ check-views:
 	    --def build/views/g140/pantin_cgp.def --floorplan $(G140)/floorplan.def --config eco/wear_config.mk \
 	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
 	    --slack $(G140_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv --platform $(PLATFORM_DIR) \
-	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' || status=1; \
+	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' --at-most full=51 logic=143 || status=1; \
 	exit $$status
 
 # the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.

@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--platform", help="platform folder, for the delays that --slack uses")
     parser.add_argument("--also", nargs="*", default=[], help="patterns of other registers to report as the regions")
     parser.add_argument("--used", help="list of the spares that a metal-only change used (instance, cell)")
+    parser.add_argument("--at-most", nargs="*", default=[], metavar="KIND=COUNT",
+                        help="the plan's number of groups of each kind, which the layout must not pass")
     args = parser.parse_args()
 
     tie = make_variable(args.config, "SPARE_TIE")[0]
@@ -213,6 +215,9 @@ def main():
     census = Counter(next(k for k, v in kinds.items() if v == cells) for g, cells in groups.items() if g not in odd)
     check(not odd, f"each of {len(groups)} groups holds the cells of one kind ({dict(census)})"
           + (f" {odd[:5]}" if odd else ""))
+    for bound in args.at_most:
+        kind, count = bound.split("=")
+        check(census[kind] <= int(count), f"{census[kind]} {kind} groups, at most {count} by the plan")
 
     final = read_def(args.final)
     sizes = cell_sizes(args.cell_lef)

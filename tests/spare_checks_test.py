@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The spare checks pass a small layout whose one group is as inserted, and fail it with a spare moved, a kind
-missing, an input off the tie net, an output connected or a group in a halo. The floorplan check keeps a spare
+missing, an input off the tie net, an output connected, a group in a halo or more groups than the plan. The floorplan check keeps a spare
 flop off the chains only while every input is tied and its output open. The picture marker refuses a picture
 that does not cover the die."""
 import csv
@@ -90,7 +90,7 @@ def write_used(folder, used):
     return path
 
 
-def check_spares(folder, listed, inserted, final, used=None):
+def check_spares(folder, listed, inserted, final, used=None, extra=()):
     paths = {}
     for name, writer in (("list.csv", listed), ("inserted.def", inserted), ("final.def", final)):
         paths[name] = os.path.join(folder, name)
@@ -101,7 +101,8 @@ def check_spares(folder, listed, inserted, final, used=None):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_spares.py"),
                              "--list", paths["list.csv"], "--inserted", paths["inserted.def"],
                              "--def", paths["final.def"], "--floorplan", paths["final.def"], "--config", config,
-                             "--cell-lef", CELL_LEF, SRAM_LEF] + (["--used", write_used(folder, used)] if used else []),
+                             "--cell-lef", CELL_LEF, SRAM_LEF] + (["--used", write_used(folder, used)] if used else [])
+                            + list(extra),
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -128,6 +129,12 @@ def main():
         code, output = check_spares(folder, lambda p: write_list(p, group), lambda p: write_def(p, group),
                                     lambda p: write_def(p, group, macro=(430.0, 415.0)))
         expect("group in a halo", code, output, False, "FAIL  no spare in a macro halo")
+        code, output = check_spares(folder, lambda p: write_list(p, group), lambda p: write_def(p, group),
+                                    lambda p: write_def(p, group), extra=["--at-most", "full=1"])
+        expect("groups within the plan", code, output, True)
+        code, output = check_spares(folder, lambda p: write_list(p, group), lambda p: write_def(p, group),
+                                    lambda p: write_def(p, group), extra=["--at-most", "full=0"])
+        expect("more groups than the plan", code, output, False, "FAIL  1 full groups, at most 0 by the plan")
 
         # a metal-only change that used one spare
         used = [("spare_g000_nand2_1_0", "sg13g2_nand2_1")]
