@@ -10,6 +10,9 @@ from collections import defaultdict
 
 # name prefixes of added cells, longest first
 KINDS = [
+    ("spare_", "spare cells"),
+    ("reset_tree", "reset tree"),
+    ("skew_", "capture delay"),
     ("clkbuf", "clock tree"),
     ("clkload", "clock tree"),
     ("clone", "clock tree"),
@@ -64,10 +67,12 @@ def read_netlist(path, areas):
     return cells
 
 
-def kind_of(name):
+def kind_of(name, master):
     for prefix, kind in KINDS:
         if name.startswith(prefix):
             return kind
+    if master.startswith("sg13g2_tie"):
+        return "tie cells"
     return "other added cells"
 
 
@@ -86,7 +91,7 @@ def main():
     for name, master in after.items():
         old = before.get(name)
         if old is None:
-            row = rows["added: " + kind_of(name)]
+            row = rows["added: " + kind_of(name, master)]
             row[0] += 1
             row[1] += areas[master]
         elif old != master:
