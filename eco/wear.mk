@@ -33,8 +33,8 @@ $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
 	rm -rf $(WEAR_SRC)
 	mkdir -p $(WEAR_SRC)/tests
 	cp -r rtl model tb $(WEAR_SRC)/
-	patch -s -p1 -d $(WEAR_SRC) < eco/wear.patch
-	patch -s -p1 -d $(WEAR_SRC) < eco/wear_test.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(WEAR_SRC) < eco/wear.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(WEAR_SRC) < eco/wear_test.patch
 	cp eco/wear_cases.py $(WEAR_SRC)/tb/
 	cd $(WEAR_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
 	cd $(WEAR_SRC) && $(PYTHON) tb/wear_cases.py > wear_cases.log

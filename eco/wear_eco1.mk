@@ -25,10 +25,10 @@ $(ECO1_SRC)/.patched: $(ECO1_STAMPS)/src.sum
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl model tb $(ECO1_SRC)/
-	patch -s -p1 -d $(ECO1_SRC) < eco/wear.patch
-	patch -s -p1 -d $(ECO1_SRC) < eco/wear_test.patch
-	patch -s -p1 -d $(ECO1_SRC) < eco/wear_eco1.patch
-	patch -s -p1 -d $(ECO1_SRC) < eco/wear_eco1_test.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < eco/wear.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < eco/wear_test.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < eco/wear_eco1.patch
+	patch -s --no-backup-if-mismatch -p1 -d $(ECO1_SRC) < eco/wear_eco1_test.patch
 	cp eco/wear_cases.py eco/wear_eco1_cases.py $(ECO1_SRC)/tb/
 	cd $(ECO1_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
 	cd $(ECO1_SRC) && $(PYTHON) tb/wear_cases.py > wear_cases.log
