@@ -16,6 +16,10 @@ export PRE_RESIZE_TCL = $(PROJECT_ROOT)/eco/reset_tree.tcl
 # scan stitching as in the wear revision, with no chain starting or ending on an SRAM capture register
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/grade_post_global_place.tcl
 
+# the wear revision's spare plan: its number of groups on each grid, on pitches that grow from the wear
+# revision's until the grade's wider regions hold no more
+export SPARE_COUNTS = wear 51 tight 130 core 13
+
 # repair aims 0.1 ns past the period, because sign-off's extraction read the routed layout of the
 # first grade trials up to 0.09 ns slower than the flow's own estimate
 export SETUP_SLACK_MARGIN = 0.1

@@ -180,8 +180,10 @@ proc spare_offsets {reach site row_height} {
 set taken {}
 set group_index 0
 set report {}
+# SPARE_COUNTS may cap a grid's groups: its pitch then grows in steps of 2% until the lattice holds no
+# more than that count, so that a revision whose regions spread wider keeps the plan's number of groups
+set counts [expr {[info exists ::env(SPARE_COUNTS)] ? $::env(SPARE_COUNTS) : {}}]
 foreach {grid pitch_um kind patterns} $grids {
-    set pitch [spare_um $pitch_um]
     lassign [spare_layout $kind $centre $::env(SPARE_TIE)] row_cells group_width
     set layout($grid) $row_cells
     set regions {}
@@ -194,53 +196,60 @@ foreach {grid pitch_um kind patterns} $grids {
             lappend report "region $grid [format {%.0f %.0f %.0f %.0f} {*}[lmap v [lrange $region 0 3] {expr {$v / double($dbu)}}]] from [lindex $region 4] registers"
         }
     }
-    set in_grid 0
-    foreach region $regions {
-        lassign $region rx0 ry0 rx1 ry1
-        # the grid's lattice, centred on the region
-        set first_x [expr {$rx0 + (($rx1 - $rx0) - (($rx1 - $rx0) / $pitch) * $pitch) / 2}]
-        set first_y [expr {$ry0 + (($ry1 - $ry0) - (($ry1 - $ry0) / $pitch) * $pitch) / 2}]
-        for {set ly $first_y} {$ly <= $ry1} {incr ly $pitch} {
-            for {set lx $first_x} {$lx <= $rx1} {incr lx $pitch} {
-                # the lattice point, or else the nearest clear place within a sixth of the pitch
-                set placed 0
-                foreach offset [spare_offsets [expr {$pitch / 6}] $site $row_height] {
-                    lassign $offset dx dy
-                    set x [expr {$lx + $dx}]
-                    set y [expr {$ly + $dy}]
-                    set near 0
-                    foreach point $taken {
-                        lassign $point px py
-                        if {abs($px - $x) + abs($py - $y) < $pitch / 2} {
-                            set near 1
-                            break
+    set before $taken
+    set pitch [spare_um $pitch_um]
+    while 1 {
+        set taken $before
+        set in_grid 0
+        foreach region $regions {
+            lassign $region rx0 ry0 rx1 ry1
+            # the grid's lattice, centred on the region
+            set first_x [expr {$rx0 + (($rx1 - $rx0) - (($rx1 - $rx0) / $pitch) * $pitch) / 2}]
+            set first_y [expr {$ry0 + (($ry1 - $ry0) - (($ry1 - $ry0) / $pitch) * $pitch) / 2}]
+            for {set ly $first_y} {$ly <= $ry1} {incr ly $pitch} {
+                for {set lx $first_x} {$lx <= $rx1} {incr lx $pitch} {
+                    # the lattice point, or else the nearest clear place within a sixth of the pitch
+                    set placed 0
+                    foreach offset [spare_offsets [expr {$pitch / 6}] $site $row_height] {
+                        lassign $offset dx dy
+                        set x [expr {$lx + $dx}]
+                        set y [expr {$ly + $dy}]
+                        set near 0
+                        foreach point $taken {
+                            lassign $point px py
+                            if {abs($px - $x) + abs($py - $y) < $pitch / 2} {
+                                set near 1
+                                break
+                            }
                         }
+                        if {$near} continue
+                        # the lower of the two rows: the level whose lower edge is nearest y - one row height
+                        set level [expr {[lindex $rows 0 0] + round(($y - $row_height - [lindex $rows 0 0]) / double($row_height)) * $row_height}]
+                        set x0 [expr {[$core xMin] + (($x - $group_width / 2 - [$core xMin]) / $site) * $site}]
+                        set x1 [expr {$x0 + $group_width}]
+                        set y0 $level
+                        set y1 [expr {$level + 2 * $row_height}]
+                        set grown [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+                        if {[lindex $grown 0] < [$core xMin] || [lindex $grown 1] < [$core yMin] ||
+                            [lindex $grown 2] > [$core xMax] || [lindex $grown 3] > [$core yMax]} continue
+                        if {[spare_overlaps $grown $obstacles]} continue
+                        if {[spare_in_channel [list $x0 $y0 $x1 $y1] $obstacles $core $channel]} continue
+                        set lower [spare_row $rows $level $x0 $x1]
+                        set upper [spare_row $rows [expr {$level + $row_height}] $x0 $x1]
+                        if {$lower eq "" || $upper eq ""} continue
+                        set placed 1
+                        break
                     }
-                    if {$near} continue
-                    # the lower of the two rows: the level whose lower edge is nearest y - one row height
-                    set level [expr {[lindex $rows 0 0] + round(($y - $row_height - [lindex $rows 0 0]) / double($row_height)) * $row_height}]
-                    set x0 [expr {[$core xMin] + (($x - $group_width / 2 - [$core xMin]) / $site) * $site}]
-                    set x1 [expr {$x0 + $group_width}]
-                    set y0 $level
-                    set y1 [expr {$level + 2 * $row_height}]
-                    set grown [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
-                    if {[lindex $grown 0] < [$core xMin] || [lindex $grown 1] < [$core yMin] ||
-                        [lindex $grown 2] > [$core xMax] || [lindex $grown 3] > [$core yMax]} continue
-                    if {[spare_overlaps $grown $obstacles]} continue
-                    if {[spare_in_channel [list $x0 $y0 $x1 $y1] $obstacles $core $channel]} continue
-                    set lower [spare_row $rows $level $x0 $x1]
-                    set upper [spare_row $rows [expr {$level + $row_height}] $x0 $x1]
-                    if {$lower eq "" || $upper eq ""} continue
-                    set placed 1
-                    break
+                    if {!$placed} continue
+                    lappend taken [list $x $y $grid $x0 $y0 $lower $upper]
+                    incr in_grid
                 }
-                if {!$placed} continue
-                lappend taken [list $x $y $grid $x0 $y0 $lower $upper]
-                incr in_grid
             }
         }
+        if {![dict exists $counts $grid] || $in_grid <= [dict get $counts $grid]} break
+        set pitch [expr {round($pitch * 1.02)}]
     }
-    lappend report "grid $grid pitch $pitch_um um: $in_grid groups"
+    lappend report [format "grid %s pitch %.1f um: %d groups" $grid [expr {$pitch / double($dbu)}] $in_grid]
 }
 
 # the cells of each group, named spare_gNNN_CELL_K, and the group's tie cell and net
