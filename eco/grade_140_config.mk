@@ -12,6 +12,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/eco/grade_post_cts.tcl
 
 # the core reset and each reset copy reach their flops through a buffer tree built before repair
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/eco/reset_tree.tcl
+# half the slow library's default_max_transition of 2.507 ns, so that wire resistance and derates fit
+export RESET_TREE_SLEW = 1.25
 
 # scan stitching as in the wear revision, with no chain starting or ending on an SRAM capture register
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/grade_post_global_place.tcl

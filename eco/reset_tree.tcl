@@ -1,9 +1,36 @@
 # reset distribution of the 140 MHz grade: a buffer tree under the core reset and under each unit's
 # reset copy, built from the placed loads before repair. Each level cuts the loads along the longer side
-# of their box into parts of eight, and puts a buffer at each part's centre.
+# of their box into parts of eight, and puts a buffer at each part's centre. Liberty's fanout limit of 8
+# binds before capacitance or transition does, so the parts stay at eight and each level has the least
+# number of buffers. Each buffer is the smallest whose estimated output transition stays within
+# RESET_TREE_SLEW.
 # The tree's nets are then dont_touch, so that repair does not string buffers along them.
 set block [ord::get_db_block]
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ::tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ::slew_limit $::env(RESET_TREE_SLEW)
+
+# load of a part: its pins, and 1.5 times its box in wire at the flow's 0.173 fF/um
+proc part_load {part} {
+    set load 0.0
+    foreach item $part {
+        set load [expr {$load + [get_property [lindex [get_lib_pins */[lindex $item 3]] 0] capacitance]}]
+    }
+    set xs [lmap item $part {lindex $item 1}]
+    set ys [lmap item $part {lindex $item 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$load + 1.5 * $span * 0.173e-3}]
+}
+
+# the smallest cell whose transition, 2.2 times its drive resistance times the load, stays in the limit
+proc tree_cell {load} {
+    foreach cell $::tree_cells {
+        set resistance [get_property [lindex [get_lib_pins */$cell/X] 0] drive_resistance]
+        if {2.2 * $resistance * $load <= $::slew_limit} {
+            return $cell
+        }
+    }
+    return [lindex $::tree_cells end]
+}
 
 proc centre {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -30,7 +57,8 @@ proc loads_of {net} {
     set items {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        lappend items [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[centre $iterm]]
+        lappend items [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[centre $iterm] \
+                           [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
     }
     return $items
 }
@@ -114,9 +142,10 @@ foreach name $roots {
     set loads [loads_of $net]
     set first [llength $loads]
     while {[llength $loads] > 8} {
-        set cell [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]
         foreach part [halves $loads] {
             incr index
+            set cell [tree_cell [part_load $part]]
+            incr sizes($cell)
             set xs [lmap item $part {lindex $item 1}]
             set ys [lmap item $part {lindex $item 2}]
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -132,4 +161,4 @@ foreach name $roots {
     puts [format "reset tree %-12s %5d loads, %d levels" $name $first $level]
 }
 set_dont_touch [get_nets $tree_nets]
-puts "reset tree: [llength $roots] roots, $index buffers, [llength $tree_nets] nets held"
+puts "reset tree: [llength $roots] roots, $index buffers ([join [lmap {cell count} [array get sizes] {string cat $count " " $cell}] {, }]), [llength $tree_nets] nets held"
