@@ -67,7 +67,14 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 if {[info exists ::env(SCAN_PATHS_TIMED)]} {
-    set_input_delay {*}$core -max 4.0 [get_ports scan_en]
+    # no sign-off mode times scan_en at the core period (func holds it, shift runs at 40 ns), so a level
+    # may give the flow a smaller delay, SCAN_ENABLE_DELAY, to keep repair off the enable tree
+    if {[info exists ::env(SCAN_ENABLE_DELAY)]} {
+        set scan_enable_delay $::env(SCAN_ENABLE_DELAY)
+    } else {
+        set scan_enable_delay 4.0
+    }
+    set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
     set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 }
 

@@ -25,3 +25,7 @@ export SPARE_COUNTS = wear 51 tight 130 core 13
 # repair aims 0.1 ns past the period, because sign-off's extraction read the routed layout of the
 # first grade trials up to 0.09 ns slower than the flow's own estimate
 export SETUP_SLACK_MARGIN = 0.1
+
+# scan_en is held in func and has 30 ns in shift, so the flow's base budget of 4.0 ns, which leaves 3.1 ns
+# at 7.142 ns for the tree to every SE pin, would only buy upsizing and buffers that no mode needs
+export SCAN_ENABLE_DELAY = 0.0
