@@ -10,6 +10,10 @@ export CORE_PERIOD = 7.142
 export SRAM_CAPTURE_SKEW = 0.75
 export POST_CTS_TCL = $(PROJECT_ROOT)/eco/grade_post_cts.tcl
 
+# leaf clusters of up to eight registers within 100 um: at the base's 50 um the grade's 13,500 registers
+# took about 2,800 leaf buffers, where the fanout limit of 8 needs 1,700
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 $(CTS_TOOL_ARGS)
+
 # the core reset and each reset copy reach their flops through a buffer tree built before repair
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/eco/reset_tree.tcl
 # half the slow library's default_max_transition of 2.507 ns, so that wire resistance and derates fit
