@@ -40,7 +40,7 @@ $(G140_SRC)/.patched: $(G140_STAMPS)/src.sum
 	mkdir -p $(G140_SRC)/tests
 	cp -r rtl model tb $(G140_SRC)/
 	for patch in $(G140_PATCHES); do \
-	    patch -s -p1 -d $(G140_SRC) < eco/$$patch.patch || exit 1; \
+	    patch -s --no-backup-if-mismatch -p1 -d $(G140_SRC) < eco/$$patch.patch || exit 1; \
 	done
 	cp $(G140_CASES) $(G140_SRC)/tb/
 	cd $(G140_SRC) && for cases in gen_cases $(basename $(notdir $(G140_CASES))); do \
@@ -75,7 +75,8 @@ g140-utilization: $(G140_NETLIST)
 $(G140_STAMPS)/floorplan.sum: $(G140_NETLIST) $(WEAR_FRAME) FORCE
 	@mkdir -p $(G140_STAMPS)
 	$(call stamp,$(G140_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/grade_140_config.mk \
-	    eco/floorplan.tcl eco/grade_post_global_place.tcl eco/scan_ends.tcl eco/spares.tcl eco/reset_tree.tcl)
+	    eco/floorplan.tcl eco/grade_post_global_place.tcl eco/scan_ends.tcl eco/tie_share.tcl eco/spares.tcl \
+	    eco/reset_tree.tcl)
 
 g140-floorplan: $(G140)/floorplan.def
 $(G140)/floorplan.def: $(G140_STAMPS)/floorplan.sum
