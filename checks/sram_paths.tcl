@@ -46,3 +46,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts [format "%-10s %-9s %8.3f %8s  %-8s %s" [regsub {\.u_macro$} $name {}] $words \
               [arrival $name/A_CLK] $read $write $end]
 }
+
+# the reset's assertion into each macro's enables. Timing leaves the clear arcs out by default, so it is
+# read with them on: from the reset copies through the clear pins of the enable registers. Each macro
+# must have such a path, and it must meet its check.
+set sta_preset_clear_arcs_enabled 1
+set clears [get_pins -quiet */RESET_B]
+set failed 0
+puts "reset assertion to the macro enables at $corner ($check)"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set enables [get_pins -quiet [lmap pin {A_MEN A_WEN A_REN} {string cat $name/ $pin}]]
+    lassign [worst -path_delay $check -through $clears -to $enables] slack end
+    if {$slack eq ""} {
+        puts [format "FAIL %-10s no path from a reset through a clear pin" [regsub {\.u_macro$} $name {}]]
+        incr failed
+        continue
+    }
+    set verdict [expr {$slack >= 0 ? "pass" : "FAIL"}]
+    if {$slack < 0} {
+        incr failed
+    }
+    puts [format "%-4s %-10s %8s  %s" $verdict [regsub {\.u_macro$} $name {}] $slack $end]
+}
+if {$failed} {
+    puts "reset assertion: $failed macro(s) fail"
+    exit 1
+}

@@ -196,14 +196,27 @@ g140-ci: g140-src
 	$(MAKE) g140-bench
 	$(MAKE) g140-early
 
-# read, write and hold slack of each SRAM on the final layout with sign-off's parasitics, and each
-# macro's clock arrival, at both corners (a report)
+# read, write and hold slack of each SRAM on the final layout with sign-off's parasitics, each macro's
+# clock arrival, and the reset's assertion into its enables, at both corners (fails on a missed
+# assertion path)
 g140-sram-paths:
 	@mkdir -p build/checks
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 	    spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C); \
 	    CORNER=$$corner CORE_PERIOD=$(G140_PERIOD) ODB=$(G140_ECO_RESULTS)/6_final.odb SDC=constraints/func.sdc \
 	        SPEF=$(G140_SIGNOFF_OUT)/parasitics/$$spef.spef $(LAYOUT_TOOL) checks/sram_paths.tcl \
-	        > build/checks/g140_sram_paths_$$corner.rpt 2>&1 || exit 1; \
+	        > build/checks/g140_sram_paths_$$corner.rpt 2>&1 || status=1; \
 	    grep -v '^\[INFO\|generated-by\|^read ' build/checks/g140_sram_paths_$$corner.rpt; \
-	done
+	done; exit $$status
+
+# area per unit of the grade at 7.142 ns against change 1 at 8.333 ns, by trial synthesis with each
+# module kept
+.PHONY: g140-unit-area
+g140-unit-area: $(G140_SRC)/.patched $(ECO1_SRC)/.patched
+	@mkdir -p $(G140)/units $(G140)/units_eco1
+	$(UNIT_SYNTHESIZE) $(G140)/units_eco1 $(ECO1_RTL) > $(G140)/units_eco1/synth.log 2>&1 \
+	    || (tail -20 $(G140)/units_eco1/synth.log; exit 1)
+	CORE_PERIOD=$(G140_PERIOD) $(UNIT_SYNTHESIZE) $(G140)/units $(G140_RTL) > $(G140)/units/synth.log 2>&1 \
+	    || (tail -20 $(G140)/units/synth.log; exit 1)
+	$(PYTHON) scripts/unit_area.py --liberty $(SLOW_LIB) --macros $(SRAM_MACROS) \
+	    --before $(G140)/units_eco1/$(UNIT_REPORT) $(G140)/units/$(UNIT_REPORT) | tee $(G140)/unit_area.txt
