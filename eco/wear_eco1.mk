@@ -56,6 +56,19 @@ eco1-track-reach: $(ECO1_SRC)/.patched
 	cd $(ECO1)/reach && $(PYTHON) tb/track_reach_cases.py > track_reach_cases.log
 	cd $(ECO1)/reach && sh tb/run.sh track_reach
 
+# the run messenger_straddle on change 1, in a copy of its sources
+ECO1_ADDED_CASES := eco/messenger_straddle_cases.py
+.PHONY: eco1-added-runs
+eco1-added-runs: $(ECO1_SRC)/.patched
+	rm -rf $(ECO1)/added
+	mkdir -p $(ECO1)/added/tests/cases
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1)/added/
+	cp $(ECO1_ADDED_CASES) $(ECO1)/added/tb/
+	cd $(ECO1)/added && for cases in $(basename $(notdir $(ECO1_ADDED_CASES))); do \
+	    $(PYTHON) tb/$$cases.py > $$cases.log || exit 1; \
+	done
+	cd $(ECO1)/added && sh tb/run.sh messenger_straddle
+
 eco1-function: $(ECO1_SRC)/.patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco1_function
 
@@ -65,6 +78,7 @@ eco1-ci: eco1-src $(ECO1_NETLIST)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco1_ci
 	$(MAKE) eco1-bench
 	$(MAKE) eco1-track-reach
+	$(MAKE) eco1-added-runs
 	signoff run $(ECO1_CONFIG) --early $(ECO1_NETLIST)
 
 # the plan: which spare makes each new register and gate, from the wear revision's final netlist and
