@@ -23,9 +23,9 @@ G140_SIGNOFF_OUT ?= build/so_140
 G140_CLOCK_GROUPS := 0.65 0.95 0.5
 G140_PATCHES  := wear wear_test wear_eco1 wear_eco1_test grade_140
 G140_CASES    := eco/wear_cases.py eco/wear_eco1_cases.py eco/track_reach_cases.py eco/imu_cases.py \
-                 eco/messenger_straddle_cases.py
+                 eco/messenger_straddle_cases.py eco/table_reset_cases.py
 G140_RUNS     := workload latency resets pairing geometry sets queue registers wear wear_limit wear_widths \
-                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle
+                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset
 
 .PHONY: g140-src g140-synth g140-cells g140-utilization g140-floorplan g140-place g140-cts g140-route \
         g140-finish g140-bench g140-function g140-early g140-match g140-signoff g140-picture g140-ci g140-sram-paths
@@ -49,7 +49,7 @@ $(G140_SRC)/.patched: $(G140_STAMPS)/src.sum
 	done
 	touch $@
 
-# every run of the bench at the grade's period, sign-off's twelve and the four that it can't hold
+# every run of the bench at the grade's period, sign-off's twelve and the five that it can't hold
 g140-bench: $(G140_SRC)/.patched
 	cd $(G140_SRC) && sh tb/run.sh registers > /dev/null || true
 	cd $(G140_SRC) && failed=0; for run in $(G140_RUNS); do \

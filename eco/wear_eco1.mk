@@ -56,8 +56,8 @@ eco1-track-reach: $(ECO1_SRC)/.patched
 	cd $(ECO1)/reach && $(PYTHON) tb/track_reach_cases.py > track_reach_cases.log
 	cd $(ECO1)/reach && sh tb/run.sh track_reach
 
-# the run messenger_straddle on change 1, in a copy of its sources
-ECO1_ADDED_CASES := eco/messenger_straddle_cases.py
+# the runs messenger_straddle and table_reset on change 1, in a copy of its sources
+ECO1_ADDED_CASES := eco/messenger_straddle_cases.py eco/table_reset_cases.py
 .PHONY: eco1-added-runs
 eco1-added-runs: $(ECO1_SRC)/.patched
 	rm -rf $(ECO1)/added
@@ -67,7 +67,7 @@ eco1-added-runs: $(ECO1_SRC)/.patched
 	cd $(ECO1)/added && for cases in $(basename $(notdir $(ECO1_ADDED_CASES))); do \
 	    $(PYTHON) tb/$$cases.py > $$cases.log || exit 1; \
 	done
-	cd $(ECO1)/added && sh tb/run.sh messenger_straddle
+	cd $(ECO1)/added && sh tb/run.sh messenger_straddle table_reset
 
 eco1-function: $(ECO1_SRC)/.patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco1_function
