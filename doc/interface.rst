@@ -148,7 +148,8 @@ Event                               Outcome
 ``presetn`` low                     from the third ``pclk`` edge after ``presetn`` falls, the APB side is cleared; the core keeps running with its configuration; a core response to a transfer that the reset cut short is dropped
 either reset low                    the bridge's request and acknowledge toggles on both sides are cleared, so no transfer is replayed or lost; every transfer is answered with ``pslverr`` until both sides are out of reset
 either reset                        table contents (calibration, threshold, history) are kept
-``rst_n`` during a table write      the write is completed with its own address and data, or not made at all; no other row is written
+``rst_n`` during a table write      the write is made with its own address and data if its macro takes it at or before the second ``clk`` edge after ``rst_n`` falls, and is not made otherwise; the access ends with ``pslverr`` either way, and no other word of any table changes
+``rst_n`` in a write, 140 MHz grade as above, at the same edge, because the reset copies fall at once with the synchronized reset
 =================================== ==============================================================
 
 Register map
@@ -227,7 +228,11 @@ HIST0, HIST1    history writes at each line end         the history write goes f
 =============== ======================================= ====================================================
 
 An APB read of a table returns the word as it was after every earlier write. A table
-write takes effect before the response. While ``CTRL.cal_update`` is set, every point
+write takes effect before the response. A table write cut by a core reset ends with
+``pslverr`` and leaves its word with either the old or the written value, because the edge
+that decides it (doc/specification.rst, section Memories) lies behind the bridge's
+synchronizers. The host therefore writes the word again after the reset. Every other table
+word keeps its content through either reset. While ``CTRL.cal_update`` is set, every point
 that the triangulation computes carries quality 0 and does not update the track table.
 
 History ring

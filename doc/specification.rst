@@ -399,9 +399,35 @@ A macro's clock-to-output at the slow corner is about 6.5 ns for the 512-word ma
 5.0 ns for the 256-word ones, so every data output is captured by a flop with no logic in
 front of it, and addresses, write data and enables come straight from flops. The flops
 that drive macro pins, and the flops that hold a table access's address and data, have
-no reset. Only the enables are reset, so a reset that falls during a table write lets
-the write complete with its own address and data or stops it, and never writes another
-row.
+no reset. Only the enables are reset.
+
+An APB table write reaches its macro as one cycle of enable and write: the table's unit
+registers them at one ``clk`` edge, together with the row, data and mask, and the macro
+takes the write at the next edge. The core reset clears the enables and the register
+file's table request right after the second ``clk`` edge that follows the fall of
+``rst_n``, when ``core_rst_n`` falls. A core reset therefore decides a write in flight as
+follows:
+
+========================================================== ===================================
+Enable and write registered                                Outcome
+========================================================== ===================================
+before the second edge after ``rst_n`` falls               made, the macro takes it at that edge at the latest
+at that edge                                               not made, the enables are cleared before the next edge
+not yet                                                    not made, the request is cleared and never issued
+========================================================== ===================================
+
+A made write has its own row, data and mask. The reset itself sets no macro enable, so
+every other word of the calibration, threshold and history tables keeps its content, and
+the APB access ends with ``pslverr`` in every case (doc/interface.rst, section Resets).
+
+The RTL's SRAM models are behavioural and take the enable at the clock edge. At gate level
+the rule rests on the reset's assertion path: from the clock pin of the synchronizer's
+second flop through ``core_rst_n`` and the clear of each enable flop to the macro's
+``A_MEN`` and ``A_WEN``. At the deciding edge the enable must fall after the macro's hold
+window, and it must be low before the macro's setup window at the next edge. Sign-off does
+not time this path. It was timed once for the 140 MHz grade, in a separate report (section
+Reset distribution), and it has no report for the released levels. The bench run
+``table_reset`` checks the rule at the ports on change 1 and the grade.
 
 Clocks, resets and modes
 ------------------------
@@ -1142,6 +1168,17 @@ along the longer side of their box into parts of eight and puts a buffer at each
 centre, ``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` above and ``sg13g2_buf_8`` higher
 up. The tree's nets are dont_touch, so repair does not string buffers along them as it did
 in the released levels (a chain of about 35 small buffers, 6.7 ns at placement).
+
+A table write that a core reset meets is decided at the same edge as in the released levels
+(section Memories), because the copies of the table units and of the register file
+(``triangulate_slope_reset_copy`` for CAL0 and CAL1, ``peak0_reset_copy`` and
+``peak1_reset_copy`` for the thresholds, ``history0_reset_copy`` and ``history1_reset_copy``
+for the history rings, ``regs_reset_copy`` for the request) fall in the cycle in which
+``core_rst_n`` falls. At gate level the assertion path runs through the copy and its tree,
+so it is longer than in the released levels. It was measured once, with the timer's clear
+arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's
+``A_MEN`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at
+the fast corner (doc/design_review.rst, R7). Sign-off does not repeat this report.
 
 RTL changes
 ~~~~~~~~~~~
