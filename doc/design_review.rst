@@ -579,7 +579,7 @@ and ran neither gate-level simulation nor equivalence.
      - gap
      - The reset's assertion through the copies and their trees is not timed, so no figure shows when the macro enables fall after the edge
      - Measured once, with the timer's clear arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's ``A_MEN`` through ``triangulate_slope_reset_copy``, its tree and ``mem_enable`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at the fast corner. Sign-off does not time this path, and no run repeats the report
-     - the report above; a gate-level simulation of a reset during a table write (not run)
+     - the report above; run ``table_reset`` holds the rule of doc/specification.rst, section Memories, at the ports on the RTL of change 1 and the grade; a gate-level simulation of a reset during a table write (not run)
    * - R8
      - gap
      - The IMU pin stage holds by reading and by counters, but the failure of a first version with ``imu_ready`` on the free clock was never explained, and no run is known to hold ``imu_valid`` high back to back across a sample
@@ -619,3 +619,7 @@ of the same gated clock, and ``layer_pipe`` does the same, so the bit stays with
 through the second read of a straddled pair and is cleared by a core reset with the rest.
 One gap stays open: no run is known to hold a messenger point over the limit that also takes
 the second read.
+The run ``messenger_straddle`` (eco/messenger_straddle_cases.py) was added for it. It holds
+17 messenger words over the limit that take the second read on camera 0, camera 1 or both,
+and it passes on change 1 and the grade. The one-line mutation that clears the layer bit of a
+point on its second read fails it, and passes every other run of both levels.

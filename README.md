@@ -47,7 +47,8 @@ buffer tree under every reset copy and keeps the scan chain ends off those flops
 **What is signed off.** Release 1.5 is this commit. Its figures come from one `make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `6aa7a33` (runs 27 to 30, 111
 minutes, peak memory 23.6 GB, runs/21_release_1_5.rst). The commits after it add the grade's bench
-run `imu_handshake`, documents and run records. It ended `SIGNOFF PASS pantin_cgp: 30 passed` for
+run `imu_handshake`, the runs `messenger_straddle` and `table_reset` of change 1 and the grade,
+documents and run records. It ended `SIGNOFF PASS pantin_cgp: 30 passed` for
 the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, `SIGNOFF PASS
 pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed` for the
 140 MHz grade, all with the release bars. The command exited non-zero on one own check, the
@@ -75,16 +76,19 @@ capture delay cells, repair at 7.142 ns and a larger spare plan (332 groups agai
 revision's 194) grow it by 11.7% from the floorplan (runs/20_grade_140.rst). `make signoff`
 therefore exits 1 on that check. The grade's capture delay comes out at 0.68 to 0.74 ns routed,
 a little short of the plan's 0.75 ns and inside the own check's band of 0.65 to 0.95 ns. The
-reset's assertion path to the SRAM enables is not a sign-off item (read once: +0.354 ns). The
-grade's mutants 2 and 96 survive without a test (mutant 14 is caught by the run `imu_handshake`,
-which sign-off's twelve runs can't hold), and no run has a messenger point over the limit that takes the second read
-(doc/design_review.rst, R7, R8 and change 1). All revisions are 2.2 to 2.3 times the planned cell
+reset's assertion path to the SRAM enables is not a sign-off item (read once on the grade: +0.354
+ns, doc/design_review.rst, R7), and the rule for a table write that a core reset meets
+(doc/specification.rst, section Memories) rests on it at gate level. The run `table_reset`
+checks that rule on the RTL only. The grade's mutants 2 and 96 survive without a test (mutant
+14 is caught by the run `imu_handshake`, which sign-off's twelve runs can't hold; R8). All revisions are 2.2 to 2.3 times the planned cell
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
 (base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
 proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw and 20 and 92 of the
 wear's and change 1's survive with written arguments (tb/README.rst, section Mutants). Sign-off's
 bench takes twelve runs at most, so change 1's level leaves out `wear_widths`, and the grade's
-leaves out `wear_widths`, `track_reach` and `imu_handshake`; `make eco1-bench` and `make g140-bench` run them. The
+leaves out `wear_widths`, `track_reach` and `imu_handshake`; `make eco1-bench` and `make g140-bench` run them.
+Neither level holds `messenger_straddle` or `table_reset`, which `make eco1-added-runs` and `make
+g140-bench` run. The
 chip's fill over the block and its density are not checked here. The largest N within the
 latency limit is 11 for the wear revisions and the grade, against 18 for the base. The spares
 take 2.2% of the wear revision's routed cell area, and a stage of more than two bits is not
@@ -143,7 +147,8 @@ that netlist with the RTL, `signoff run --early` on the placed DEF, the synthesi
 count, the four-state reset check, the scan shift simulation, and the patches of the wear
 revision, of change 1 and of the 140 MHz grade applied, each with its lock, design and bench
 checks and `signoff run --early` on its synthesized netlist, all 13 testbench runs of change 1
-and the run `track_reach` on it, and all 15 runs of the grade at 7.142 ns.
+and the runs `track_reach`, `messenger_straddle` and `table_reset` on it, and all 17 runs of the
+grade at 7.142 ns.
 
 | Target | Result |
 |---|---|
@@ -157,8 +162,9 @@ and the run `track_reach` on it, and all 15 runs of the grade at 7.142 ns.
 | `make function`, `make wear-function` | sign-off's function group of each revision |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-finish` | change 1 under build/eco1/: its sources, the reference synthesis, the spare plan and the metal-only stage on the wear revision's final database |
 | `make eco1-bench`, `make eco1-function`, `make eco1-match` | change 1's 13 testbench runs, its function group, and its layout against the base |
+| `make eco1-track-reach`, `make eco1-added-runs` | the runs `track_reach`, and `messenger_straddle` and `table_reset`, each on a copy of change 1's sources |
 | `make g140-src`, `make g140-synth`, `make g140-place` ... `make g140-finish` | the 140 MHz grade under build/g140/, synthesized and laid out at 7.142 ns in the base's frame |
-| `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 15 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack |
+| `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 17 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack |
 | `make g140-picture` | the grade's layout with the SRAM capture flops and the point-stream output bank marked (runs/layout_140.png) |
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
 | `make signoff` | the four levels from a clean checkout to GDS, their whole sign-off runs, the own checks on each, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
