@@ -95,7 +95,10 @@ corner::
     other registers and SRAM clock pins  12683    1.711    1.632    1.791    0.160  PASS (insertion <= 2.2, skew <= 0.25)
 
 The same check fails, as it should, on change 1's balanced layout, where every capture group sits
-0.016 to 0.036 ns after its macro. Utilization at the floorplan is 53.8% against the 55% of the rule.
+0.016 to 0.036 ns after its macro. Utilization by the rule (``make g140-utilization``) is 53.28%
+against 55%. The floorplan check's own count at the floorplan printed 53.8% (1,479,799 um2 over
+2,751,326 um2), which also counts the tie cell that the floorplan gives each constant pin (about
+1,920 cells, 14,000 um2).
 
 Failed or not checked
 ---------------------
