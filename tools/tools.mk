@@ -15,6 +15,8 @@ UNIT_REPORT      = units.rpt
 PNR_EXE         ?= /usr/local/bin/laypnr
 PNR_CTS_ARGS    ?= -max_skew 0.15
 FLOW_TOOL_VARS   = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
+# the grade's settings, kept in its database from global placement on
+G140_TOOL_VARS   = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/grade_settings.tcl)
 # hold repair on a routed layout (eco/hold_eco.tcl): only the ends under the margin, and no other cell
 # moves, so that the clock tree and the other wires stay as routed
 PNR_ECO_REPAIR_ARGS ?= -hold_missed_only -skip_cell_moves -skip_placing_again
