@@ -11,7 +11,7 @@ G140_RESULTS  := $(G140_WORK)/results/ihp-sg13g2/pantin_cgp/grade_140
 G140_LOGS     := $(G140_WORK)/logs/ihp-sg13g2/pantin_cgp/grade_140
 G140_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath eco/grade_140_config.mk) \
                  WORK_HOME=$(G140_WORK) OUTLINE=$(abspath flow/outline.mk) BASE_FRAME=$(WEAR_FRAME) \
-                 NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+                 NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS) $(G140_TOOL_VARS)
 G140_ROUTED_GDS := $(G140_RESULTS)/6_final.gds
 G140_ECO_RESULTS := $(G140_WORK)/results/ihp-sg13g2/pantin_cgp/grade_140_eco
 G140_FINAL_DEF := $(G140_ECO_RESULTS)/6_final.def
@@ -77,7 +77,7 @@ $(G140_STAMPS)/floorplan.sum: $(G140_NETLIST) $(WEAR_FRAME) FORCE
 	@mkdir -p $(G140_STAMPS)
 	$(call stamp,$(G140_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/grade_140_config.mk \
 	    eco/floorplan.tcl eco/grade_post_global_place.tcl eco/scan_ends.tcl eco/tie_share.tcl eco/spares.tcl \
-	    eco/reset_tree.tcl)
+	    eco/reset_tree.tcl tools/grade_settings.tcl)
 
 g140-floorplan: $(G140)/floorplan.def
 $(G140)/floorplan.def: $(G140_STAMPS)/floorplan.sum
