@@ -578,8 +578,8 @@ and ran neither gate-level simulation nor equivalence.
    * - R7
      - gap
      - The reset's assertion through the copies and their trees is not timed, so no figure shows when the macro enables fall after the edge
-     - Measured once, with the timer's clear arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's ``A_MEN`` through ``triangulate_slope_reset_copy``, its tree and ``mem_enable`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at the fast corner. Sign-off does not time this path, and no run repeats the report
-     - the report above; run ``table_reset`` holds the rule of doc/specification.rst, section Memories, at the ports on the RTL of change 1 and the grade; a gate-level simulation of a reset during a table write (not run)
+     - Measured once, with the timer's clear arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's ``A_MEN`` through ``triangulate_slope_reset_copy``, its tree and ``mem_enable`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at the fast corner. Sign-off does not time this path. ``make g140-sram-paths`` (in ``make g140-signoff``) now repeats the report on the final layout with sign-off's parasitics and fails on a miss: +1.352 ns of setup at cal0's ``A_MEN`` (slow) and +0.526 ns of hold at hist1's (fast) on run 37
+     - ``make g140-sram-paths``; run ``table_reset`` holds the rule of doc/specification.rst, section Memories, at the ports on the RTL of change 1 and the grade; a gate-level simulation of a reset during a table write (not run)
    * - R8
      - gap
      - The IMU pin stage holds by reading and by counters, but the failure of a first version with ``imu_ready`` on the free clock was never explained, and no run is known to hold ``imu_valid`` high back to back across a sample

@@ -1059,7 +1059,8 @@ cycles at 68.4 kHz instead of 58.6 kHz. It is signed off as its own level,
 nanoseconds, the latency bound stays 112 cycles, and the outline goal and the size bar do not
 change. APB stays at 50 MHz and scan shift at 25 MHz. The grade keeps the base's outline,
 pins, pin order, keep-out, macro places and TopMetal1 grid, so the chip can take either
-grade in the same place, and it carries the wear revision's spare plan. The released levels
+grade in the same place, and it carries the wear revision's spare plan with the same number
+of groups (section Area). The released levels
 are not touched. The grade's RTL differences are ``eco/grade_140.patch``, applied to a copy
 of the sources after ``eco/wear.patch`` and ``eco/wear_eco1.patch``, and its layout is made by
 ``eco/grade_140.mk``. The constraints are the same files, with ``CORE_PERIOD`` = 7.142.
@@ -1165,9 +1166,22 @@ is cleared at once when ``core_rst_n`` falls. Test mode bypasses each copy with 
 pin, as it bypasses the synchronizer. The layout builds a buffer tree under ``core_rst_n`` and
 under each copy (``eco/reset_tree.tcl``, before placement's repair): each level cuts the loads
 along the longer side of their box into parts of eight and puts a buffer at each part's
-centre, ``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` above and ``sg13g2_buf_8`` higher
-up. The tree's nets are dont_touch, so repair does not string buffers along them as it did
+centre. The tree's nets are dont_touch, so repair does not string buffers along them as it did
 in the released levels (a chain of about 35 small buffers, 6.7 ns at placement).
+
+The parts are sized by the limit that binds first. A leaf part is eight ``RESET_B`` pins of
+4.8 fF each and at most about 100 um of wire at 0.173 fF/um, about 0.06 pF. The smallest
+buffer, ``sg13g2_buf_1``, is allowed 0.3 pF by Liberty and reaches about 0.8 ns of
+transition at that load (2.2 times its 6.3 kohm drive resistance), against the library's
+2.507 ns. A part of a higher level is eight buffer inputs of 2.2 fF over a wider box. So
+Liberty's fanout limit of 8 binds before capacitance or transition does, and each level has
+the least number of buffers, one for every eight loads or fewer: 1,761 buffers under 30 roots
+for about 12,200 reset pins. Each buffer is the smallest whose estimated transition (2.2
+times its drive resistance times the part's pin and wire load) stays within
+``RESET_TREE_SLEW``, 1.25 ns, half the library's maximum so that wire resistance and the 5%
+derate fit: 1,627 ``sg13g2_buf_1``, 104 ``sg13g2_buf_2`` and 30 ``sg13g2_buf_4``, 13,107 um2.
+Recovery has about 6.6 ns at a reset pin (section Budgets), so the tree's delay of a few
+tenths of a nanosecond does not bind either.
 
 A table write that a core reset meets is decided at the same edge as in the released levels
 (section Memories), because the copies of the table units and of the register file
@@ -1175,10 +1189,46 @@ A table write that a core reset meets is decided at the same edge as in the rele
 ``peak1_reset_copy`` for the thresholds, ``history0_reset_copy`` and ``history1_reset_copy``
 for the history rings, ``regs_reset_copy`` for the request) fall in the cycle in which
 ``core_rst_n`` falls. At gate level the assertion path runs through the copy and its tree,
-so it is longer than in the released levels. It was measured once, with the timer's clear
-arcs enabled, on run 26's routed database with estimated wires: the assertion reaches cal0's
-``A_MEN`` with +0.354 ns of setup at the slow corner, and hist0's with +1.657 ns of hold at
-the fast corner (doc/design_review.rst, R7). Sign-off does not repeat this report.
+so it is longer than in the released levels. Sign-off does not time it. ``make
+g140-sram-paths`` times it on the final layout with sign-off's parasitics and the timer's clear
+arcs enabled, and fails on a miss (checks/README.rst). On run 37 the assertion reached cal0's
+``A_MEN`` with +1.352 ns of setup at the slow corner, and hist1's with +0.526 ns of hold at the
+fast corner.
+
+Area
+~~~~
+
+The grade's netlist fills 53.28% of the free core area by the rule, against the wear
+revision's 52.20%, so its layout can grow by about 10% of the netlist before the placed share
+reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% and placed
+60.1%. The layout keeps the growth down at each of its causes:
+
+* Spare cells. The grade carries the wear revision's plan in count: at most 51 full groups
+  on the ``wear`` grid and 130 and 13 logic groups on the ``tight`` and ``core`` grids
+  (``SPARE_COUNTS``). A metal-only change of the grade is the same change of the same wear
+  logic as in the wear revision, so it needs the same cells. The grade's width registers
+  spread wider after placement than the wear revision's, and on the wear revision's pitches
+  the grade placed 332 groups (56,900 um2). Each grid's pitch therefore starts at the wear
+  revision's and grows in steps of 2% until the grid holds no more groups than the count.
+* Tie cells. The floorplan gives every constant pin a tie cell of its own (about 1,920 cells,
+  14,000 um2, most on the SRAMs' unused inputs and the reset pins of flops without reset).
+  After global placement the pins of each kind are cut into parts of eight along the longer
+  side of their box, and one tie cell at each part's centre drives the part
+  (``eco/tie_share.tcl``). Its nets are dont_touch, because repair would otherwise plan the
+  ties anew, one to a load. Spare groups keep their own tie cells.
+* Scan enable. The layout flow leaves ``scan_en`` free so that the shift paths get hold
+  repair and the enable gets a buffer tree. No sign-off mode times it at the core period:
+  ``func`` holds it at 0, and ``shift`` gives it 30 ns at 40 ns. The released levels give it
+  the flow's input delay of 4.0 ns, which at 7.142 ns leaves 3.1 ns for a tree to every scan
+  enable pin, and repair at placement and after the tree then upsized and buffered that tree
+  and the clock gates' test enables. The grade gives it 0 ns (``SCAN_ENABLE_DELAY``), which
+  saved about 28,000 um2 of routed cells (runs/22_grade_area.rst).
+* Clock leaves. The tree builder clusters up to eight sinks within 100 um instead of 50 um, so
+  that the leaves come nearer the count that the fanout limit needs.
+* Repair. The router's repairs give slack beyond the repair margin of 0.1 ns back as area
+  (tools/README.rst).
+
+The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
 
 RTL changes
 ~~~~~~~~~~~

@@ -174,7 +174,8 @@ g140-picture: $(G140_FINAL_GDS)
 	    --group 'point-stream output bank' '^u_out_queue\.pts_tdata' -o $(G140)/layout_marked.png
 	convert $(G140)/layout_marked.png -colors 64 PNG8:runs/layout_140.png
 
-# the whole sign-off of the grade and the own checks on it
+# the whole sign-off of the grade and the own checks on it, the reset's assertion into the macro
+# enables among them
 g140-signoff: $(G140_FINAL_GDS)
 	status=0; \
 	signoff run $(G140_CONFIG) $(SIGNOFF_FLAGS) --out $(G140_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
@@ -188,6 +189,7 @@ g140-signoff: $(G140_FINAL_GDS)
 	$(MAKE) g140-utilization || status=1; \
 	$(MAKE) g140-match || status=1; \
 	$(MAKE) g140-bench || status=1; \
+	$(MAKE) g140-sram-paths || status=1; \
 	exit $$status
 
 # CI: lock, design and bench of the grade, every bench run at its period, and the early check on
