@@ -20,19 +20,19 @@ pantin_cgp_140,bench_latency_cycles,91
 pantin_cgp_140,bench_line_cycles,2048
 pantin_cgp_140,bench_traffic_from_ns,514388
 pantin_cgp_140,bench_traffic_to_ns,749603
-pantin_cgp_140,cell_area_um2,1.65365e+06
+pantin_cgp_140,cell_area_um2,1.60681e+06
 pantin_cgp_140,core_area_um2,3.56426e+06
 pantin_cgp_140,die_area_um2,3.64692e+06
 pantin_cgp_140,excepted_endpoints,342
 pantin_cgp_140,exceptions,12
-pantin_cgp_140,hold_slack_ns,0.085226
+pantin_cgp_140,hold_slack_ns,0.072519
 pantin_cgp_140,max_delays_ns,7.142
 pantin_cgp_140,period_ns,7.142
-pantin_cgp_140,power_mw,34.3087
-pantin_cgp_140,setup_slack_ns,0.1169
+pantin_cgp_140,power_mw,33.155
+pantin_cgp_140,setup_slack_ns,0.030009
 pantin_cgp_140,synth_cells,78639
 pantin_cgp_140,timed_endpoints,66483
-pantin_cgp_140,wire_length_um,4.73386e+06
+pantin_cgp_140,wire_length_um,4.6702e+06
 pantin_cgp_wear,bench_latency_cycles,90
 pantin_cgp_wear,bench_line_cycles,2048
 pantin_cgp_wear,bench_traffic_from_ns,514691

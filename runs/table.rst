@@ -40,6 +40,13 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 28   6aa7a33, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``21_release_1_5.rst``
 29   6aa7a33, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``21_release_1_5.rst``
 30   6aa7a33, grade release  GDS              +0.117    0        +0.085    8          0       2,319,653       ``21_release_1_5.rst``
+31   grade, spares in count  routed           +0.190    0        +0.100    7          0       2,320,480       ``22_grade_area.rst``
+32   grade, shared ties      placement        -0.208    -49.4    +0.020    not run    --      not kept        ``22_grade_area.rst``
+33   grade, scan_en budget   routed           +0.199    0        +0.100    2          0       2,287,320       ``22_grade_area.rst``
+34   grade, slack given back routed           +0.210    0        +0.101    3          0       2,281,580       ``22_grade_area.rst``
+35   grade, clock clusters   routed           +0.143    0        not kept  3          0       not kept        ``22_grade_area.rst``
+36   grade, all three        routed           +0.198    0        +0.100    2          0       2,272,290       ``22_grade_area.rst``
+37   5c838f0, grade          GDS              +0.030    0        +0.073    2          0       2,272,812       ``22_grade_area.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -78,5 +85,9 @@ release 1.4: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 
 Runs 24 to 26 are the 140 MHz grade at 7.142 ns, judged by sign-off on the routed layout before the hold
 repair (runs 24 and 25) or in full on the final layout (run 26), whose hold is given. Runs 24 and 25 were
 overwritten before their router figures were read. Runs 27 to 30 are release 1.5: one ``make signoff
-SIGNOFF_FLAGS=--release`` from a fresh clone of ``6aa7a33``.
+SIGNOFF_FLAGS=--release`` from a fresh clone of ``6aa7a33``. Runs 31 to 36 are area trials of the grade, judged by the
+floorplan check and by the flow's own timing at global route (run 32 at placement, where its
+placed setup figure is before the capture delay). Run 37 is run 36's configuration from a clean
+grade folder, hold-repaired on its routed layout and judged by a whole sign-off run with
+``--record`` that renewed the grade's rows of runs/signoff.csv.
 
