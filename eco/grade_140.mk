@@ -223,3 +223,8 @@ g140-unit-area: $(G140_SRC)/.patched $(ECO1_SRC)/.patched
 	    || (tail -20 $(G140)/units/synth.log; exit 1)
 	$(PYTHON) scripts/unit_area.py --liberty $(SLOW_LIB) --macros $(SRAM_MACROS) \
 	    --before $(G140)/units_eco1/$(UNIT_REPORT) $(G140)/units/$(UNIT_REPORT) | tee $(G140)/unit_area.txt
+
+# cell area that the grade's layout adds to its netlist, by kind of cell
+.PHONY: g140-layout-growth
+g140-layout-growth: $(G140_FINAL_GDS)
+	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(G140_NETLIST) --layout $(G140_ECO_RESULTS)/6_final.v
