@@ -156,7 +156,10 @@ the bench's 17 runs at 7.142 ns passed. The floorplan check::
 The clock tree check passed with the capture flops 0.763 (hist1) to 0.824 ns (cal1) after their
 macro, the port registers within 0.118 ns of the mean, and the other registers and SRAM clock
 pins at 1.578 to 1.757 ns (skew 0.178 ns). The reset's assertion into the macro enables
-(``make g140-sram-paths``) left +1.352 ns of setup and +0.526 ns of hold.
+(``make g140-sram-paths``) left +1.352 ns of setup and +0.526 ns of hold. The reset tree's worst
+transition, read on the final database with sign-off's slow-corner parasitics over its 15,629
+pins, is 0.731 ns at ``u_regs.g_config[4].bank[26]$_DFF_PP0_/RESET_B``, against the estimate's
+bound of 1.25 ns and the library's 2.507 ns.
 
 ======================================= ============== ==============
 Figure (sign-off)                       Release 1.5    Run 37
