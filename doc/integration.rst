@@ -153,8 +153,8 @@ wear      pclk    0.362 to 0.366   0.235 to 0.242   0.166 to 0.174
 
 The grade's views are under build/views/g140. Its timing models and SDC take ``clk`` at
 7.142 ns: the constraints read ``CORE_PERIOD``, which the top level sets to 7.142 for the grade.
-Inside the grade, the flops that capture the 512-word SRAMs' read data are clocked about
-0.7 ns after the rest, which its models carry. Its reset copies release every unit one
+Inside the grade, the flops that capture the 512-word SRAMs' read data are clocked 0.76 to
+0.82 ns after their SRAM (release 1.6), which its models carry. Its reset copies release every unit one
 ``clk`` cycle later than in the other levels, and the camera ready outputs with them.
 
 The top level balances its own ``clk`` tree against these figures. The wear revision's
