@@ -169,7 +169,7 @@ cells placed (um2)                      1,653,651      1,606,811
 setup, slow corner                      +0.117 ns      +0.030 ns
 hold, fast corner                       +0.085 ns      +0.073 ns
 recovery, slow corner                   +3.78 ns       +3.93 ns
-removal, fast corner                    +0.258 ns      +0.248 ns
+removal, fast corner                    not recorded   +0.248 ns
 power at the workload                   34.3 mW        33.2 mW
 capture delay after the macro           0.675-0.738 ns 0.763-0.824 ns
 spare groups, cells, area               332, 5,256,    182, 2,894,
