@@ -86,7 +86,9 @@ sign-off mode times ``scan_en`` at the core period: ``func`` holds it at 0 and `
 Fix. ``SCAN_ENABLE_DELAY = 0`` for the grade; the released levels keep 4.0 ns.
 
 Result. The repair after the tree started from -0.805 ns on functional ends and added 16,300 um2
-net, against 32,500 in run 31. Routed 58.9%, 3,650 um2 over the bar.
+net, against 32,500 in run 31. Routed 58.9%, 3,650 um2 over the bar. Against run 31 the routed
+cells fell by 33,145 um2, of which 4,863 are the tie cells of run 32, so about 28,000 um2 come
+from the scan enable's budget.
 
 Runs 34 to 36: reset tree, clock leaves, slack given back
 ---------------------------------------------------------
