@@ -1229,6 +1229,11 @@ reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% a
   (tools/README.rst).
 
 The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
+In release 1.6 the grade places 1,606,811 um2, 58.4%, with 182 spare groups (41 full and 141
+logic, 2,894 cells, 31,676 um2). Its slack is thin on the width paths, so there a change of one
+gate level through the nearest spare would miss 7.142 ns by up to 0.37 ns (the spare list
+check's report in the release run). A change there needs the slack of the wear revision's
+clock, or a revision of the layout.
 
 RTL changes
 ~~~~~~~~~~~

@@ -47,6 +47,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 35   grade, clock clusters   routed           +0.143    0        not kept  3          0       not kept        ``22_grade_area.rst``
 36   grade, all three        routed           +0.198    0        +0.100    2          0       2,272,290       ``22_grade_area.rst``
 37   5c838f0, grade          GDS              +0.030    0        +0.073    2          0       2,272,812       ``22_grade_area.rst``
+38   9804255, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``23_release_1_6.rst``
+39   9804255, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``23_release_1_6.rst``
+40   9804255, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``23_release_1_6.rst``
+41   9804255, grade release  GDS              +0.030    0        +0.073    2          0       2,272,812       ``23_release_1_6.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -89,5 +93,6 @@ SIGNOFF_FLAGS=--release`` from a fresh clone of ``6aa7a33``. Runs 31 to 36 are a
 floorplan check and by the flow's own timing at global route (run 32 at placement, where its
 placed setup figure is before the capture delay). Run 37 is run 36's configuration from a clean
 grade folder, hold-repaired on its routed layout and judged by a whole sign-off run with
-``--record`` that renewed the grade's rows of runs/signoff.csv.
+``--record`` that renewed the grade's rows of runs/signoff.csv. Runs 38 to 41 are release 1.6: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of ``9804255``.
 

@@ -15,7 +15,7 @@ The picture is the routed wear revision of run 17, with its 194 spare cell group
 yellow: seven SRAMs, the keep-out at the north-east corner, pins on the west, east and
 south edges. The base revision has the same outline, pins, keep-out, macros and grid
 (runs/layout.png), and no spares. runs/layout_wear_eco1.png marks the 12 groups whose spares
-change 1 used. runs/layout_140.png is the 140 MHz grade of run 26, with the 256 flops that
+change 1 used. runs/layout_140.png is the 140 MHz grade of run 37, with the 256 flops that
 capture the 512-word SRAMs' read data in white and the point-stream output bank in cyan.
 
 The block comes in three revisions and a faster grade in one frozen outline. The **base** revision (the RTL
@@ -41,24 +41,29 @@ subtraction moves into a fourth score stage so that the rows' loop adds one adde
 to 91 cycles), the IMU inputs are registered at the pins, every unit is reset from a registered
 copy of the core reset and the camera ready outputs from copies of their own, and the
 point-stream word is clocked through one gate that `pts_tready` enables. Its layout delays the
-clock of the 256 flops that capture the 512-word SRAMs' read data by about 0.7 ns, builds a
-buffer tree under every reset copy and keeps the scan chain ends off those flops.
+clock of the 256 flops that capture the 512-word SRAMs' read data by about 0.75 ns, builds a
+buffer tree under every reset copy and keeps the scan chain ends off those flops. It keeps its
+growth within the floorplan's bar by carrying the wear revision's number of spare groups,
+sharing tie cells, giving the scan enable no budget that no mode needs, and giving slack beyond
+the repair margin back as area (doc/specification.rst, section 140 MHz grade, Area).
 
-**What is signed off.** Release 1.5 is this commit. Its figures come from one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `6aa7a33` (runs 27 to 30, 111
-minutes, peak memory 23.6 GB, runs/21_release_1_5.rst). The commits after it add the grade's bench
-run `imu_handshake`, the runs `messenger_straddle` and `table_reset` of change 1 and the grade,
-documents and run records. It ended `SIGNOFF PASS pantin_cgp: 30 passed` for
-the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, `SIGNOFF PASS
-pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed` for the
-140 MHz grade, all with the release bars. The command exited non-zero on one own check, the
-grade's placed share (60.1% against the project's 58.8% bar, see What is open). Every other own
-check passed on all four levels: scan shift through all eight chains, the four-state reset check,
-the clock tree report (with the grade's sink groups), the floorplan checks, utilization, the
-layout comparison with the base, and the comparison, abstract check and spare list check of the
-views. The final DEFs of the base, the wear revision and change 1 equal release 1.4's byte for
-byte, and the grade's equals run 26's. The grade meets 7.142 ns with +0.117 ns of setup and
-+0.085 ns of hold, at 34.3 mW.
+**What is signed off.** Release 1.6 is this commit. Its figures come from one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `9804255` (runs 38 to 41,
+100 minutes, peak memory 22.8 GB, runs/23_release_1_6.rst). The commits after it change only
+documents, run records and a make target that reports, and take the grade's placed share off
+signoff/pending. It ended `SIGNOFF PASS pantin_cgp: 30
+passed` for the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, `SIGNOFF
+PASS pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed`
+for the 140 MHz grade, all with the release bars, and the command exited 0. Every own check
+passed on all four levels: scan shift through all eight chains, the four-state reset check, the
+clock tree report (with the grade's sink groups), the floorplan checks (the grade's placed share
+58.4% against 58.8%), utilization, the layout comparison with the base, the grade's SRAM paths
+with the reset's assertion into the macro enables, and the comparison, abstract check and spare
+list checks of the views. The final DEFs of the base, the wear revision and change 1 equal
+release 1.5's byte for byte. The grade meets 7.142 ns with +0.030 ns of setup and +0.073 ns of
+hold, at 33.2 mW. Its layout places 46,840 um2 less than release 1.5's: the spares 25,224 um2
+less, the tie cells 5,284, setup repair 12,488 and the clock tree and capture delay 5,623
+(runs/22_grade_area.rst).
 
 Change 1 adds 17 registers and five gates. `eco/wear_eco1_plan.py` makes each from the
 nearest spare of its kind (17 flops, three multiplexers, a NAND, a NOR and a tie-low cell),
@@ -69,18 +74,19 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** Nothing is listed in signoff/pending. The 140 MHz grade fails the project's
-floorplan check on the placed share (60.1% against the 58.8% bar that the base's growth gives),
-although it meets the utilization rule at the floorplan (53.3% against 55%): its reset tree,
-capture delay cells, repair at 7.142 ns and a larger spare plan (332 groups against the wear
-revision's 194) grow it by 11.7% from the floorplan (runs/20_grade_140.rst). `make signoff`
-therefore exits 1 on that check. The grade's capture delay comes out at 0.68 to 0.74 ns routed,
-a little short of the plan's 0.75 ns and inside the own check's band of 0.65 to 0.95 ns. The
-reset's assertion path to the SRAM enables is not a sign-off item (read once on the grade: +0.354
-ns, doc/design_review.rst, R7), and the rule for a table write that a core reset meets
-(doc/specification.rst, section Memories) rests on it at gate level. The run `table_reset`
-checks that rule on the RTL only. The grade's mutant 14 is caught only by the run `imu_handshake`,
-which sign-off's twelve runs can't hold (R8). All revisions are 2.2 to 2.3 times the planned cell
+**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off is
+0.168 ns under the flow's own figure at global route, because more paths end near the repair
+margin once slack is given back as area; the margin of 0.1 ns was not changed. Its capture delay
+comes out at 0.76 to 0.82 ns routed, inside the own check's band of 0.65 to 0.95 ns. The reset's
+assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
+grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
+a table write that a core reset meets (doc/specification.rst, section Memories) rests on it at
+gate level, while the run `table_reset` checks that rule on the RTL only. The grade's mutant 14
+is caught only by the run `imu_handshake`, which sign-off's twelve runs can't hold (R8). At
+7.142 ns a one-gate metal-only change through the nearest spare would miss the clock on the
+peak detectors' width paths and the wear product (down to -0.367 ns by the spare list check's
+report), so the grade's spares serve only the wear logic with more slack, such as the rotation
+compare and the limit registers (runs/23_release_1_6.rst). All revisions are 2.2 to 2.3 times the planned cell
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
 (base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
 proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw, 20 and 92 of the
@@ -92,39 +98,40 @@ Neither level holds `messenger_straddle` or `table_reset`, which `make eco1-adde
 g140-bench` run. The
 chip's fill over the block and its density are not checked here. The largest N within the
 latency limit is 11 for the wear revisions and the grade, against 18 for the base. The spares
-take 2.2% of the wear revision's routed cell area, and a stage of more than two bits is not
+take 2.2% of the wear revision's routed cell area and 2.0% of the grade's, and a stage of more than two bits is not
 served by them. The routing detour of an ECO net was not measured. The release DRC leaves out
 the deck's extra rules and its density rules; `make drc-extra` ran the extra rules on the base
-and the wear revision, run 20 on change 1 and run 26 on the grade.
+and the wear revision, run 20 on change 1 and run 26 on the grade's earlier layout, but not on
+release 1.6's grade.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 (doc/specification.rst, section RTL freeze).
 
 ## Targets
 
-Figures are from the release run of commit `6aa7a33` (runs 27 to 30 of runs/table.rst), unless
-another source is named. The base's equal those of runs 7, 9, 12, 15, 18 and 21, the wear
-revision's those of runs 17, 19 and 22, change 1's those of runs 20 and 23, and the grade's those
-of run 26. The block is one flat
+Figures are from the release run of commit `9804255` (runs 38 to 41 of runs/table.rst), unless
+another source is named. The base's equal those of runs 7, 9, 12, 15, 18, 21 and 27, the wear
+revision's those of runs 17, 19, 22 and 28, change 1's those of runs 20, 23 and 29, and the
+grade's those of run 37. The block is one flat
 level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Wear, change 1 | 140 MHz grade | Where |
 |---|---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; 7.142 ns for the grade | +0.636 ns | +0.599 ns | +0.599 ns | +0.117 ns at 7.142 ns | sign-off `slack` |
-| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | +0.085 ns | sign-off `slack` |
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; 7.142 ns for the grade | +0.636 ns | +0.599 ns | +0.599 ns | +0.030 ns at 7.142 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | +0.073 ns | sign-off `slack` |
 | APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | every mode and corner | every mode and corner | sign-off `slack` |
 | Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | bench run `workload` |
 | Latency, last pixel to first point | 112 cycles | 72 | 90 | 90 | 91 | bench run `latency` |
-| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | 0.12% (1.39 mV) | sign-off `ir`, doc/integration.rst |
-| Power at the workload (typical) | | 23.4 mW | 29.0 mW | 29.0 mW | 34.3 mW | sign-off `power` |
-| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.86 ns, 852 ps with the capture delay; 160 ps among the other registers, capture flops 0.68 to 0.74 ns after their SRAM (own check) | sign-off `clocks` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | 0.12% (1.47 mV) | sign-off `ir`, doc/integration.rst |
+| Power at the workload (typical) | | 23.4 mW | 29.0 mW | 29.0 mW | 33.2 mW | sign-off `power` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.71 ns mean, 888 ps with the capture delay; 178 ps among the other registers, capture flops 0.76 to 0.82 ns after their SRAM (own check) | sign-off `clocks` |
 | DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| DRC with the deck's extra rules | none | 0 | 0 | 0 | 0 (run 26) | `make drc-extra`; run 20 |
+| DRC with the deck's extra rules | none | 0 | 0 | 0 | 0 on run 26's layout; not run on this one | `make drc-extra`; run 20 |
 | Metal-only change: cells added, removed, moved, resized | 0 | | | 0, 0, 0, 0 |  | sign-off `frozen` (`base_layers`) |
-| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 332 groups, 5,256 cells, 56,900 um2 | `scripts/check_spares.py` |
+| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 182 groups, 2,894 cells, 31,676 um2 | `scripts/check_spares.py` |
 | Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | 76,024 logic cells | `make cells`, `make wear-cells`, `make g140-cells` |
 | Utilization at the floorplan | 50%; at most 55% | 50.0% | 52.2% | as the wear revision | 53.3% | `scripts/check_utilization.py` |
-| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | 60.1%, over the bar | `make check-floorplan` |
+| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | 58.4% | `make check-floorplan` |
 | Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | the same | the same | sign-off `placement`, `frozen` |
 | Pins, pin order, keep-out, macros, grid | as the base | | equal | equal | equal | `make wear-match`, `make eco1-match`, `make g140-match`, `make check-views` |
 | Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | blockages | blockages | `make check-floorplan` |
@@ -165,7 +172,8 @@ grade at 7.142 ns.
 | `make eco1-bench`, `make eco1-function`, `make eco1-match` | change 1's 13 testbench runs, its function group, and its layout against the base |
 | `make eco1-track-reach`, `make eco1-added-runs` | the runs `track_reach`, and `messenger_straddle` and `table_reset`, each on a copy of change 1's sources |
 | `make g140-src`, `make g140-synth`, `make g140-place` ... `make g140-finish` | the 140 MHz grade under build/g140/, synthesized and laid out at 7.142 ns in the base's frame |
-| `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 17 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack |
+| `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 17 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack with the reset's assertion into its enables |
+| `make g140-unit-area`, `make g140-layout-growth` | the grade's unit areas against change 1's by trial synthesis, and the cell area that its layout adds, by kind of cell |
 | `make g140-picture` | the grade's layout with the SRAM capture flops and the point-stream output bank marked (runs/layout_140.png) |
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
 | `make signoff` | the four levels from a clean checkout to GDS, their whole sign-off runs, the own checks on each, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
