@@ -62,8 +62,8 @@ with the reset's assertion into the macro enables, and the comparison, abstract 
 list checks of the views. The final DEFs of the base, the wear revision and change 1 equal
 release 1.5's byte for byte. The grade meets 7.142 ns with +0.030 ns of setup and +0.073 ns of
 hold, at 33.2 mW. Its layout places 46,840 um2 less than release 1.5's: the spares 25,224 um2
-less, the tie cells 5,284, setup repair 12,488 and the clock tree and capture delay 5,623
-(runs/22_grade_area.rst).
+less, the tie cells 5,284, setup repair 12,488 and the clock tree and capture delay 5,623, while
+hold and electrical repair grew by 1,779 (routed layouts, runs/22_grade_area.rst).
 
 Change 1 adds 17 registers and five gates. `eco/wear_eco1_plan.py` makes each from the
 nearest spare of its kind (17 flops, three multiplexers, a NAND, a NOR and a tie-low cell),
