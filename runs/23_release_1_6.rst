@@ -36,6 +36,16 @@ The final DEFs of the base, the wear revision and change 1 equal release 1.5's b
 (``cef1c1b8``). The commits after ``9804255`` add the report target ``g140-layout-growth``, documents and run
 records, and take the grade's placed share off signoff/pending.
 
+The grade's sign-off report (build/so_140/report.json of the release run) gave::
+
+    pass setup/func/slow_1p08V_125C: 0.030009 ns (at least 0), u_ridge1.response_has_odd$_DFF_PP0_/Q to u_peak1.left_search[15]$_DFF_PP0_/D
+    pass hold/func/fast_1p32V_m40C: 0.072519 ns (at least 0), imu_data[21] to u_roll_kalman.imu_beat[21]$_DFF_P_/D
+    pass recovery/func/slow_1p08V_125C: 3.9317 ns (at least 0), peak0_list_reset_copy$_DFF_PP0_/Q to u_peak0.entry_amplitude[7][11]$_DFFE_PP0P_/RESET_B
+    pass removal/func/fast_1p32V_m40C: 0.2483 ns (at least 0), u_apb_reset.stage2$_DFF_P_/Q to u_apb_bridge.waiting$_DFFE_PP0P_/RESET_B
+    pass port_skew/func/slow_1p08V_125C/clk: 0.10222 ns (at most 0.5), u_line_rx0.pixel_odd[9]$_DFFE_PP0P_/CLK at 1.732, mean 1.834; 0 of 240 port registers over
+    pass drop/VDD: 0.12283 % (at most 3), 1.47 mV at skew_78_buf25833 (2148.94, 234.851)
+    pass total: 33.16 mW on the run test=workload,cases=cases,period_ns=7.142, mode func, corner typ_1p20V_25C
+
 ======================================= ============== ==============
 Grade (sign-off)                        Release 1.5    Release 1.6
 ======================================= ============== ==============
@@ -59,3 +69,9 @@ triangulation, for example::
 so a metal-only change of one gate level on those paths would miss the grade's clock. The
 rotation compare, the limit registers and the pair selector's widths keep +1.159 to +4.466 ns.
 The check passes, because these figures are a report, not a bar.
+
+Open after this release: signoff/pending has no rows. The points that stay open are listed in
+the README, section What is open: the setup gap between the flow and sign-off on the grade, the
+spares' negative slack on the grade's width paths, the locked change 1 testbench patch applying
+at an offset, change 1's added runs outside ``make eco1-signoff``, no extra-rules DRC and no
+gate-level reset simulation on the new grade layout.
