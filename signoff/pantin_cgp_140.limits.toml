@@ -92,3 +92,8 @@ max = 112
 [[goal]]
 figure = "die_area_um2"
 max = 3646923
+
+# power at the sustained workload, typical corner: at most the shipping revision's 29.0 mW at 120 MHz
+[[goal]]
+figure = "power_mw"
+max = 29.0
