@@ -21,7 +21,7 @@ G140_SIGNOFF_OUT ?= build/so_140
 # clock groups (checks/clock_tree.tcl): capture delay from 0.65 to 0.95 ns after each 512-word macro,
 # port registers within 0.5 ns of the mean register arrival
 G140_CLOCK_GROUPS := 0.65 0.95 0.5
-G140_PATCHES  := wear wear_test wear_eco1 wear_eco1_test grade_140
+G140_PATCHES  := wear wear_test wear_eco1 wear_eco1_test grade_140 grade_140_power
 G140_CASES    := eco/wear_cases.py eco/wear_eco1_cases.py eco/track_reach_cases.py eco/imu_cases.py \
                  eco/messenger_straddle_cases.py eco/table_reset_cases.py
 G140_RUNS     := workload latency resets pairing geometry sets queue registers wear wear_limit wear_widths \
