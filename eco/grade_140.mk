@@ -174,6 +174,20 @@ g140-picture: $(G140_FINAL_GDS)
 	    --group 'point-stream output bank' '^u_out_queue\.pts_tdata' -o $(G140)/layout_marked.png
 	convert $(G140)/layout_marked.png -colors 64 PNG8:runs/layout_140.png
 
+# power at the workload by unit and kind of cell, from the per-instance report of a sign-off run
+# (G140_POWER_OUT, written by g140-power, or any run's folder); POWER_BEFORE names another run's folder
+# to compare with
+G140_POWER_OUT ?= build/so_140_power
+.PHONY: g140-power g140-power-units
+g140-power: $(G140_FINAL_GDS)
+	signoff run $(G140_CONFIG) --only power --out $(G140_POWER_OUT) -j $(NUM_CORES)
+
+g140-power-units:
+	$(PYTHON) scripts/power_units.py --power $(G140_POWER_OUT)/power/instances.tsv \
+	    --netlist $(G140_POWER_OUT)/layout/final.v --banks 40 \
+	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/power/instances.tsv \
+	    --before-netlist $(POWER_BEFORE)/layout/final.v) | tee $(G140)/power_units.txt
+
 # the whole sign-off of the grade and the own checks on it, the reset's assertion into the macro
 # enables among them
 g140-signoff: $(G140_FINAL_GDS)
