@@ -77,7 +77,7 @@ $(G140_STAMPS)/floorplan.sum: $(G140_NETLIST) $(WEAR_FRAME) FORCE
 	@mkdir -p $(G140_STAMPS)
 	$(call stamp,$(G140_NETLIST) $(WEAR_FRAME) $(FLOW_FILES) eco/wear_config.mk eco/grade_140_config.mk \
 	    eco/floorplan.tcl eco/grade_post_global_place.tcl eco/scan_ends.tcl eco/tie_share.tcl eco/spares.tcl \
-	    eco/reset_tree.tcl tools/grade_settings.tcl)
+	    eco/reset_tree.tcl eco/grade_layer_rc.tcl tools/grade_settings.tcl)
 
 g140-floorplan: $(G140)/floorplan.def
 $(G140)/floorplan.def: $(G140_STAMPS)/floorplan.sum

@@ -26,6 +26,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/grade_post_global_place.tcl
 # revision's until the grade's wider regions hold no more
 export SPARE_COUNTS = wear 51 tight 130 core 13
 
+# sign-off's slow corner is its max-RC extraction, with 1.12 times the nominal capacitance, so the
+# flow's estimates take the same scale (runs/24_flow_signoff_gap.rst)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/eco/grade_layer_rc.tcl
+export WIRE_CAP_SCALE = 1.12
+
 # repair aims 0.1 ns past the period, because sign-off's extraction read the routed layout of the
 # first grade trials up to 0.09 ns slower than the flow's own estimate
 export SETUP_SLACK_MARGIN = 0.1
