@@ -1225,8 +1225,10 @@ reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% a
   saved about 28,000 um2 of routed cells (runs/22_grade_area.rst).
 * Clock leaves. The tree builder clusters up to eight sinks within 100 um instead of 50 um, so
   that the leaves come nearer the count that the fanout limit needs.
-* Repair. The router's repairs give slack beyond the repair margin of 0.1 ns back as area
-  (tools/README.rst).
+* Repair. The router's repairs give slack beyond the repair margin back as area
+  (tools/README.rst). The margin is 0.18 ns on estimates with sign-off's slow-corner
+  capacitance, the largest gap to sign-off among the ends near the worst in run 37's layout
+  (runs/24_flow_signoff_gap.rst).
 
 The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
 In release 1.6 the grade places 1,606,811 um2, 58.4%, with 182 spare groups (41 full and 141

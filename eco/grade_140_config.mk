@@ -31,9 +31,9 @@ export SPARE_COUNTS = wear 51 tight 130 core 13
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/eco/grade_layer_rc.tcl
 export WIRE_CAP_SCALE = 1.12
 
-# repair aims 0.1 ns past the period, because sign-off's extraction read the routed layout of the
-# first grade trials up to 0.09 ns slower than the flow's own estimate
-export SETUP_SLACK_MARGIN = 0.1
+# repair aims 0.18 ns past the period: against run 37's global-route estimate with that scale, sign-off
+# read the ends within 0.3 ns of its worst up to 0.170 ns slower (make g140-setup-gap)
+export SETUP_SLACK_MARGIN = 0.18
 
 # scan_en is held in func and has 30 ns in shift, so the flow's base budget of 4.0 ns, which leaves 3.1 ns
 # at 7.142 ns for the tree to every SE pin, would only buy upsizing and buffers that no mode needs
