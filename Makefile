@@ -31,7 +31,7 @@ include eco/wear.mk
 include eco/wear_eco1.mk
 include eco/grade_140.mk
 
-.PHONY: layout-growth spare-checks-test revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
+.PHONY: layout-growth spare-checks-test setup-gap-test revision-checks-test wear-ci signoff-base all synth floorplan global-place place cts route finish signoff layout-picture early equivalence check-floorplan check-floorplan-test cells ci-flow freeze-outline picture clean FORCE
 all: place
 
 # a stage runs again when the content of its inputs changes, not their dates. Each stamp holds the inputs'
@@ -155,6 +155,9 @@ revision-checks-test:
 spare-checks-test:
 	$(PYTHON) tests/spare_checks_test.py
 
+setup-gap-test:
+	$(PYTHON) tests/setup_gap_test.py
+
 SIGNOFF_CONFIG ?= signoff/pantin_cgp.toml
 EARLY_DEF ?= $(BUILD)/placed.def
 early: $(EARLY_DEF)
@@ -276,6 +279,6 @@ wear-ci: wear-src $(WEAR_NETLIST)
 	signoff run $(WEAR_CONFIG) --early $(WEAR_NETLIST)
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test spare-checks-test function ci-flow cells xprop wear-ci eco1-ci \
+ci: model-test check-floorplan-test revision-checks-test spare-checks-test setup-gap-test function ci-flow cells xprop wear-ci eco1-ci \
     g140-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

@@ -28,7 +28,8 @@ G140_RUNS     := workload latency resets pairing geometry sets queue registers w
                  matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset
 
 .PHONY: g140-src g140-synth g140-cells g140-utilization g140-floorplan g140-place g140-cts g140-route \
-        g140-finish g140-bench g140-function g140-early g140-match g140-signoff g140-picture g140-ci g140-sram-paths
+        g140-finish g140-bench g140-function g140-early g140-match g140-signoff g140-picture g140-ci g140-sram-paths \
+        g140-setup-gap
 
 $(G140_STAMPS)/src.sum: FORCE
 	@mkdir -p $(G140_STAMPS)
@@ -228,3 +229,22 @@ g140-unit-area: $(G140_SRC)/.patched $(ECO1_SRC)/.patched
 .PHONY: g140-layout-growth
 g140-layout-growth: $(G140_FINAL_GDS)
 	$(PYTHON) scripts/layout_growth.py --liberty $(SLOW_LIB) --synth $(G140_NETLIST) --layout $(G140_ECO_RESULTS)/6_final.v
+
+# setup slack of the global-routed layout in the flow's estimate against sign-off's on the final layout,
+# at the slow corner; fails where sign-off reads an end near its worst slower than the estimate by more
+# than the repair margin
+G140_GRT_ODB     ?= $(G140_RESULTS)/5_1_grt.odb
+G140_LAYER_RC    ?= eco/grade_layer_rc.tcl
+G140_SIGNOFF_STA ?= $(G140_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv
+G140_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' eco/grade_140_config.mk)
+G140_CAP_SCALE    = $(shell sed -n 's/^export WIRE_CAP_SCALE = //p' eco/grade_140_config.mk)
+
+g140-setup-gap:
+	@mkdir -p build/checks
+	ODB=$(G140_GRT_ODB) SDC=$(basename $(G140_GRT_ODB)).sdc LAYER_RC=$(G140_LAYER_RC) WIRE_CAP_SCALE=$(G140_CAP_SCALE) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) OUT=build/checks/g140_setup_gap.tsv \
+	    $(LAYOUT_TOOL) checks/setup_gap.tcl > build/checks/g140_setup_gap.log 2>&1 \
+	    || (tail -20 build/checks/g140_setup_gap.log; exit 1)
+	$(PYTHON) scripts/setup_gap.py --flow build/checks/g140_setup_gap.tsv --signoff $(G140_SIGNOFF_STA) \
+	    --margin $(G140_SETUP_MARGIN) > build/checks/g140_setup_gap.rpt; \
+	    status=$$?; cat build/checks/g140_setup_gap.rpt; exit $$status

@@ -173,6 +173,7 @@ grade at 7.142 ns.
 | `make eco1-track-reach`, `make eco1-added-runs` | the runs `track_reach`, and `messenger_straddle` and `table_reset`, each on a copy of change 1's sources |
 | `make g140-src`, `make g140-synth`, `make g140-place` ... `make g140-finish` | the 140 MHz grade under build/g140/, synthesized and laid out at 7.142 ns in the base's frame |
 | `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 17 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack with the reset's assertion into its enables |
+| `make g140-setup-gap` | the grade's setup slack at global route in the flow's estimate against sign-off's on the final layout, end by end; fails where sign-off reads an end within 0.3 ns of its worst slower than the estimate by more than the repair margin |
 | `make g140-unit-area`, `make g140-layout-growth` | the grade's unit areas against change 1's by trial synthesis, and the cell area that its layout adds, by kind of cell |
 | `make g140-picture` | the grade's layout with the SRAM capture flops and the point-stream output bank marked (runs/layout_140.png) |
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
