@@ -74,9 +74,11 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off is
-0.168 ns under the flow's own figure at global route, because more paths end near the repair
-margin once slack is given back as area; the margin of 0.1 ns was not changed. Its capture delay
+**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off was
+0.168 ns under the flow's own figure at global route, because sign-off times the slow corner with
+1.12 times the extracted capacitance and the flow estimated with nominal values. The grade's
+estimates now take that scale and its repair margin is 0.18 ns (runs/24_flow_signoff_gap.rst),
+but no layout has been run with them yet. Its capture delay
 comes out at 0.76 to 0.82 ns routed, inside the own check's band of 0.65 to 0.95 ns. The reset's
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
 grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
