@@ -74,9 +74,11 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off is
-0.168 ns under the flow's own figure at global route, because more paths end near the repair
-margin once slack is given back as area; the margin of 0.1 ns was not changed. Its capture delay
+**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off was
+0.168 ns under the flow's own figure at global route, because sign-off times the slow corner with
+1.12 times the extracted capacitance and the flow estimated with nominal values. The grade's
+estimates now take that scale and its repair margin is 0.18 ns (runs/24_flow_signoff_gap.rst),
+but no layout has been run with them yet. Its capture delay
 comes out at 0.76 to 0.82 ns routed, inside the own check's band of 0.65 to 0.95 ns. The reset's
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
 grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
@@ -173,6 +175,7 @@ grade at 7.142 ns.
 | `make eco1-track-reach`, `make eco1-added-runs` | the runs `track_reach`, and `messenger_straddle` and `table_reset`, each on a copy of change 1's sources |
 | `make g140-src`, `make g140-synth`, `make g140-place` ... `make g140-finish` | the 140 MHz grade under build/g140/, synthesized and laid out at 7.142 ns in the base's frame |
 | `make g140-bench`, `make g140-function`, `make g140-match`, `make g140-sram-paths` | the grade's 17 testbench runs at 7.142 ns, its function group, its layout against the base, and each SRAM's read, write and hold slack with the reset's assertion into its enables |
+| `make g140-setup-gap` | the grade's setup slack at global route in the flow's estimate against sign-off's on the final layout, end by end; fails where sign-off reads an end within 0.3 ns of its worst slower than the estimate by more than the repair margin |
 | `make g140-unit-area`, `make g140-layout-growth` | the grade's unit areas against change 1's by trial synthesis, and the cell area that its layout adds, by kind of cell |
 | `make g140-picture` | the grade's layout with the SRAM capture flops and the point-stream output bank marked (runs/layout_140.png) |
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
