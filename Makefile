@@ -239,15 +239,18 @@ check-views:
 	    --also '^u_pair_select\.pair_widths' '^u_matcher\.result_width' --at-most full=51 logic=143 || status=1; \
 	exit $$status
 
-# the DRC deck's extra rules on both revisions' final GDS, which a release run of this size leaves out.
-# Each runs once, with --only drc and an output folder of its own; make -j2 drc-extra runs both side by side.
+# the DRC deck's extra rules on the base's, the wear revision's and the grade's final GDS, which a release
+# run of this size leaves out. Each runs once, with --only drc and an output folder of its own; make -j3
+# drc-extra runs them side by side.
 DRC_EXTRA_OUT ?= build/so_drc_extra
-.PHONY: drc-extra drc-extra-base drc-extra-wear
-drc-extra: drc-extra-base drc-extra-wear
+.PHONY: drc-extra drc-extra-base drc-extra-wear drc-extra-grade
+drc-extra: drc-extra-base drc-extra-wear drc-extra-grade
 drc-extra-base: $(FINAL_GDS)
 	signoff run signoff/pantin_cgp_drc_extra.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA_OUT)/base
 drc-extra-wear: $(WEAR_FINAL_GDS)
 	signoff run signoff/pantin_cgp_wear_drc_extra.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA_OUT)/wear
+drc-extra-grade: $(G140_FINAL_GDS)
+	signoff run signoff/pantin_cgp_140_drc_extra.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA_OUT)/grade
 
 clean:
 	rm -rf $(BUILD)

@@ -135,7 +135,7 @@ $(G140_STAMPS)/eco.sum: $(G140_ROUTED_GDS) FORCE
 	$(call stamp,$(G140)/routed.def eco/hold_eco.tcl eco/grade_140.mk)
 
 $(G140)/pre_eco.parasitics: $(G140_STAMPS)/eco.sum
-	signoff run $(G140_CONFIG) -D stage=grade_140 --only parasitics -j $(NUM_CORES) --out $(G140_PRE_ECO) \
+	signoff run $(G140_CONFIG) -D stage=grade_140 -D grade=$(G140) --only parasitics -j $(NUM_CORES) --out $(G140_PRE_ECO) \
 	    > $(G140)/pre_eco.log 2>&1 || (tail -20 $(G140)/pre_eco.log; exit 1)
 	touch $@
 
@@ -181,7 +181,7 @@ g140-picture: $(G140_FINAL_GDS)
 G140_POWER_OUT ?= build/so_140_power
 .PHONY: g140-power g140-power-units
 g140-power: $(G140_FINAL_GDS)
-	signoff run $(G140_CONFIG) --only power --out $(G140_POWER_OUT) -j $(NUM_CORES)
+	signoff run $(G140_CONFIG) -D grade=$(G140) --only power --out $(G140_POWER_OUT) -j $(NUM_CORES)
 
 g140-power-units:
 	$(PYTHON) scripts/power_units.py --power $(G140_POWER_OUT)/power/instances.tsv \
@@ -193,7 +193,7 @@ g140-power-units:
 # enables among them
 g140-signoff: $(G140_FINAL_GDS)
 	status=0; \
-	signoff run $(G140_CONFIG) $(SIGNOFF_FLAGS) --out $(G140_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(G140_CONFIG) -D grade=$(G140) $(SIGNOFF_FLAGS) --out $(G140_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -f tools/checks.mk scan-shift SCAN_NETLIST=$(G140_ECO_RESULTS)/6_final.v \
 	    SCAN_FLOW_LOG=$(G140_LOGS)/3_3_place_gp.log SCAN_WORK=build/checks/g140_scan_shift || status=1; \
 	$(MAKE) -f tools/checks.mk xprop XPROP_RTL="$(G140_SRC)/rtl/cgp_pkg.sv $(filter-out %/cgp_pkg.sv,$(G140_RTL))" \

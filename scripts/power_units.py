@@ -15,6 +15,8 @@ are also charged to the unit that holds most of their flops.
 
   power_units.py --power build/so_140/power/instances.tsv --netlist build/so_140/layout/final.v
   power_units.py ... --banks 40     the forty ungated register banks that take the most power
+  power_units.py ... --activity A   each clock gate's share of enabled cycles, from the activity file that
+                                    the power check read (activity/activity.tcl: toggle rate and duty by pin)
   power_units.py ... --before OTHER/instances.tsv --before-netlist OTHER/final.v
 
 Every instance of the table must be found in the netlist and every flop's clock must reach a port or
@@ -198,17 +200,36 @@ def summarize(power_path, netlist_path):
                 b = banks[bank_of(name)]
                 b[0] += 1
                 b[1] += mw
-        if k in ('clock tree', 'capture delay'):
+        elif k in ('clock tree', 'capture delay'):
             place, side = tree.get(name, ('chain', 'capture delay'))
             entry = clock[(cell, place, side)]
             entry[0] += 1
             entry[1] += mw
-        if k == 'clock tree' and name in leaf_unit:
-            units[leaf_unit[name]]['leaf_mw'] += mw
-        elif k not in ('clock tree', 'capture delay', 'macros'):
+            if k == 'clock tree' and name in leaf_unit:
+                units[leaf_unit[name]]['leaf_mw'] += mw
+        elif k != 'macros':
             units[u]['mw'] += mw
+    gates = collections.defaultdict(lambda: [0, 0.0])
+    for name, (what, gate) in flop_src.items():
+        if what == 'gate' and name in power:
+            gates[gate][0] += 1
+            gates[gate][1] += power[name][1] * 1e3
     return dict(total=sum(by_kind.values()), by_kind=by_kind, count_kind=count_kind, units=units, banks=banks,
-                clock=clock)
+                clock=clock, gates=gates)
+
+
+def read_activity(path):
+    """pin -> toggle rate, from lines set "::so::activity(PIN)" {RATE DUTY}"""
+    rates = {}
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            m = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', line.strip())
+            if not m and rates and line.startswith('foreach '):
+                break   # the loop that applies the table follows it
+            if not m:
+                raise Error(f'{path}:{number}: unparsed line')
+            rates[m.group(1).replace('\\', '')] = float(m.group(2))
+    return rates
 
 
 def main():
@@ -218,6 +239,7 @@ def main():
     ap.add_argument('--before')
     ap.add_argument('--before-netlist')
     ap.add_argument('--banks', type=int, default=0)
+    ap.add_argument('--activity')
     args = ap.parse_args()
     try:
         now = summarize(args.power, args.netlist)
@@ -254,6 +276,19 @@ def main():
     print('clock tree and capture delay by cell')
     for (cell, place, side), (n, mw) in sorted(now['clock'].items(), key=lambda kv: -kv[1][1]):
         print(f'  {cell:24s} {place:6s} {side:14s} {n:6d} {mw:8.3f} mW')
+    if args.activity:
+        try:
+            rates = read_activity(args.activity)
+            print()
+            print('clock gates: share of cycles enabled at the workload (GCLK against CLK toggles), flops, flop mW')
+            for gate, (n, mw) in sorted(now['gates'].items()):
+                clock, gated = rates.get(gate + '.CLK'), rates.get(gate + '.GCLK')
+                if not clock or gated is None:
+                    raise Error(f'no activity for {gate}.CLK or .GCLK')
+                print(f'  {100.0 * gated / clock:7.3f}% {n:5d} {mw:8.3f}  {gate}')
+        except (Error, OSError) as e:
+            print(f'power_units: {e}', file=sys.stderr)
+            return 1
     if args.banks:
         print()
         print(f'ungated banks by power (first {args.banks})')

@@ -6,6 +6,8 @@ design = "eco/grade_140.json"
 # repair reads
 [vars]
 stage = "grade_140_eco"
+# the grade's build folder; make passes its own (G140) so that a trial layout in another folder is judged
+grade = "build/g140"
 
 [[mode]]
 name = "func"
@@ -18,9 +20,9 @@ sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "7.142" }
 
 [files]
-synth = "build/g140/synth/pantin_cgp.v"
-def = "build/g140/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.def"
-gds = "build/g140/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.gds"
+synth = "$grade/synth/pantin_cgp.v"
+def = "$grade/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.def"
+gds = "$grade/orfs/results/ihp-sg13g2/pantin_cgp/$stage/6_final.gds"
 
 [frozen]
 start = "build/flow/orfs/results/ihp-sg13g2/pantin_cgp/base/6_final.def"
