@@ -68,6 +68,9 @@ module xprop_tb;
 
   int core_unknown = 0;
   int apb_unknown = 0;
+  int gates = 0;
+  int gates_unknown = 0;
+  int enable_unknown = 0;
   int pts_tdata_unknown = 0;
   int prdata_unknown = 0;
   bit checking = 1'b0;
@@ -109,6 +112,8 @@ module xprop_tb;
     checking = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
     $display("XPROP control outputs unknown in %0d clk and %0d pclk cycles", core_unknown, apb_unknown);
+    $display("XPROP clock gate enables unknown at %0d rising edges, in %0d of %0d gates",
+             enable_unknown, gates_unknown, gates);
     $display("XPROP data outputs unknown (for information): pts_tdata in %0d cycles, prdata in %0d cycles, at end pts_tdata %h prdata %h",
              pts_tdata_unknown, prdata_unknown, pts_tdata, prdata);
     // a run that did not start from unknown registers proves nothing
@@ -116,8 +121,44 @@ module xprop_tb;
       $error("control outputs were known before reset, so the run did not start from X");
     else if (core_unknown != 0 || apb_unknown != 0)
       $error("control outputs unknown after reset");
+    else if (gates == 0)
+      $error("no clock gate was found to check");
+    else if (enable_unknown != 0)
+      $error("clock gate enables unknown after reset");
     else
       $display("XPROP PASS");
     $finish;
   end
 endmodule
+
+// every clock gate of the design, at any depth
+module xprop_gate_probe (
+  input logic clk,
+  input logic enable
+);
+  localparam int REPORTED = 5;
+  localparam string SUFFIX = ".u_xprop_probe";
+
+  string name;
+  bit seen = 1'b0;
+
+  // the gate's name is the probe's less its last level
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - SUFFIX.len() - 1);
+    xprop_tb.gates++;
+  end
+
+  always @(posedge clk)
+    if (xprop_tb.checking && $isunknown(enable)) begin
+      if (!seen) begin
+        seen = 1'b1;
+        xprop_tb.gates_unknown++;
+        if (xprop_tb.gates_unknown <= REPORTED)
+          $display("XPROP %t clock gate enable unknown: %s", $realtime, name);
+      end
+      xprop_tb.enable_unknown++;
+    end
+endmodule
+
+bind cgp_clock_gate xprop_gate_probe u_xprop_probe (.clk(clk), .enable(enable));
