@@ -81,7 +81,7 @@ comes out at 0.76 to 0.82 ns routed, inside the own check's band of 0.65 to 0.95
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
 grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
 a table write that a core reset meets (doc/specification.rst, section Memories) rests on it at
-gate level, while the run `table_reset` checks that rule on the RTL only. The grade's mutant 14
+gate level, while the run `table_reset` checks that rule on the RTL only. The grade's mutant 15
 is caught only by the run `imu_handshake`, which sign-off's twelve runs can't hold (R8). At
 7.142 ns a one-gate metal-only change through the nearest spare would miss the clock on the
 peak detectors' width paths and the wear product (down to -0.367 ns by the spare list check's
@@ -90,8 +90,8 @@ compare and the limit registers (runs/23_release_1_6.rst). All revisions are 2.2
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
 (base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
 proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw, 20 and 92 of the
-wear's and change 1's, and 2, 92 and 96 of the grade's survive with written arguments
-(tb/README.rst, section Mutants). Sign-off's
+wear's and change 1's, and 3, 92 and 96 of the grade's draw with the clock gates survive with
+written arguments (tb/README.rst, section Mutants). Sign-off's
 bench takes twelve runs at most, so change 1's level leaves out `wear_widths`, and the grade's
 leaves out `wear_widths`, `track_reach` and `imu_handshake`; `make eco1-bench` and `make g140-bench` run them.
 Neither level holds `messenger_straddle` or `table_reset`, which `make eco1-added-runs` and `make
