@@ -26,14 +26,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/eco/grade_post_global_place.tcl
 # revision's until the grade's wider regions hold no more
 export SPARE_COUNTS = wear 51 tight 130 core 13
 
-# sign-off's slow corner is its max-RC extraction, with 1.12 times the nominal capacitance, so the
-# flow's estimates take the same scale (runs/24_flow_signoff_gap.rst)
+# sign-off's slow corner is its max-RC extraction, with 1.12 times the nominal capacitance
+# (runs/24_flow_signoff_gap.rst). The flow's estimates can take a scale only at both corners at once,
+# and at 1.12 the hold repair at the fast corner grew from 170 to 1,060 buffers while setup repair
+# stalled 0.082 ns short (runs/25_grade_power.rst), so the scale stays at 1.0 and the margin takes the gap
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/eco/grade_layer_rc.tcl
-export WIRE_CAP_SCALE = 1.12
+export WIRE_CAP_SCALE = 1.0
 
-# repair aims 0.18 ns past the period: against run 37's global-route estimate with that scale, sign-off
-# read the ends within 0.3 ns of its worst up to 0.170 ns slower (make g140-setup-gap)
-export SETUP_SLACK_MARGIN = 0.18
+# repair aims 0.17 ns past the period, the gap between the global-route estimate and sign-off on the
+# worst end of run 37 (0.168 ns)
+export SETUP_SLACK_MARGIN = 0.17
 
 # scan_en is held in func and has 30 ns in shift, so the flow's base budget of 4.0 ns, which leaves 3.1 ns
 # at 7.142 ns for the tree to every SE pin, would only buy upsizing and buffers that no mode needs
