@@ -1226,9 +1226,11 @@ reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% a
 * Clock leaves. The tree builder clusters up to eight sinks within 100 um instead of 50 um, so
   that the leaves come nearer the count that the fanout limit needs.
 * Repair. The router's repairs give slack beyond the repair margin back as area
-  (tools/README.rst). The margin is 0.18 ns on estimates with sign-off's slow-corner
-  capacitance, the largest gap to sign-off among the ends near the worst in run 37's layout
-  (runs/24_flow_signoff_gap.rst).
+  (tools/README.rst). The margin is 0.17 ns on the flow's nominal estimate, the gap to
+  sign-off on the worst end of run 37's layout (0.168 ns), which sign-off's 1.12 times
+  capacitance at the slow corner causes (runs/24_flow_signoff_gap.rst). The estimate keeps
+  the nominal capacitance, because the flow can scale it only at both corners at once, and a
+  scale of 1.12 multiplied the hold repair sixfold (runs/25_grade_power.rst).
 
 The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
 In release 1.6 the grade places 1,606,811 um2, 58.4%, with 182 spare groups (41 full and 141
@@ -1276,3 +1278,136 @@ failing path there.
 The patch adds 182 registers (13,254 in all): 26 in each of the four score units, 49 in the
 IMU pin stage and the 29 reset copies. Every unit and both camera ready outputs leave reset one
 ``clk`` cycle later than in the released levels (doc/interface.rst, section Resets).
+
+Power
+~~~~~
+
+The grade's power goal is the shipping revision's: at most 29.0 mW at the sustained
+workload, on the typical corner. Release 1.6 took 33.16 mW, of which 19.80 mW was
+sequential, because about 2,850 flops were clocked every cycle while they held their value
+through most of a line. A clocked flop costs about 6 uW at the workload and one behind a
+closed gate a few tenths of a uW, so each bank that loads only now and then is clocked
+through a gate (``eco/grade_140_power.patch``, applied after ``eco/grade_140.patch``). The
+gate is ``cgp_clock_gate``, the latch-based ``sg13g2_slgcp_1``, whose test enable
+``scan_en`` opens it in shift. Its enable is exactly the bank's load condition, so the bank
+loads on the same cycles as before, and the multiplexer that held the value goes away.
+
+Registers that load with every pixel stay on the free clock: the ridge filters' sums and
+windows, the peak detectors' lookahead, response history and left search, and the line
+receivers. At the workload a camera sends a pixel pair in 31% of cycles.
+
+.. list-table:: Gated banks of the grade (share of clock cycles in which the gate is open, at the workload, from sign-off's activity on the final netlist)
+   :header-rows: 1
+   :widths: 20 34 28 8 10
+
+   * - Unit
+     - Bank
+     - Enable
+     - Flops
+     - Open
+   * - out queue
+     - ``mem_write_data``
+     - ``store``
+     - 64
+     - 0.005%
+   * - out queue
+     - ``capture_data``
+     - ``read_returning``
+     - 64
+     - 0.005%
+   * - out queue
+     - ``spare_data``
+     - ``push`` with a word held
+     - 64
+     - 0.015%
+   * - each history
+     - ``mem_address``, ``mem_write_data``, ``mem_write_mask``
+     - ``writing`` or ``table_issue``
+     - 73
+     - 0.079%
+   * - each history
+     - ``read_capture``
+     - ``table_read[2]``
+     - 32
+     - 0.004%
+   * - each history
+     - ``tab_read_data``
+     - ``table_read[3]``
+     - 32
+     - 0.004%
+   * - registers
+     - ``access_word``, ``access_write``, ``access_data``
+     - ``start``
+     - 47
+     - 2.5%
+   * - registers
+     - ``core_read_data``
+     - a decode or a table's answer
+     - 32
+     - 5.0%
+   * - APB bridge (``pclk``)
+     - ``core_address``, ``core_write``, ``core_write_data``
+     - ``launch``
+     - 49
+     - 7.0%
+   * - APB bridge (``pclk``)
+     - ``prdata``
+     - APB reset, ``pready`` or ``answer``
+     - 32
+     - 14.1%
+   * - APB bridge
+     - ``response_data``, ``response_error``
+     - ``core_done`` of a transfer not dropped
+     - 33
+     - 2.5%
+   * - each peak detector
+     - stage a data and the width registers ``*_a``
+     - a crest passes the peak test
+     - 104
+     - 0.085%
+   * - each peak detector
+     - stage b data and ``width_b``
+     - ``peak_a``
+     - 83
+     - 0.085%
+   * - each peak detector
+     - stage c data
+     - ``peak_b``
+     - 40
+     - 0.085%
+   * - each peak detector
+     - threshold memory port
+     - a pipeline read or ``table_issue``
+     - 40
+     - 4.1%
+   * - each peak detector
+     - ``read_capture``
+     - a read tag in its second cycle
+     - 16
+     - 4.1%
+   * - each peak detector
+     - ``threshold_current``, ``threshold_next``
+     - a threshold read returns, or a segment ends
+     - 32
+     - 7.7%
+   * - each peak detector
+     - ``tab_read_data``
+     - a table read returns
+     - 32
+     - 0.3%
+
+The enables come from registers with a reset, so none is unknown after reset, which the
+four-state reset check tests on every gate. A gate's enable must meet the latch's setup at
+the gate, which the tree places above its own sinks' leaf buffers and so clocks about one
+leaf level earlier than its flops. No new gate is on the width paths: the width registers
+take the peak test's result as their enable, and their data paths are unchanged.
+
+With the gates, 11,756 of the 13,255 flops (88.7%) are behind a gate. The clock tree keeps
+the Liberty fanout limit of 8, so its cost follows the count of sinks on the free clock. The
+1,499 ungated flops and the 63 gates need at least 196 leaf buffers. The tree builder, which
+clusters sinks within 100 um, uses 310 (248 of them ``sg13g2_buf_4``), which take 2.75 mW, and
+their trunk of 119 buffers of sizes 1 to 16 takes 2.79 mW. The 2,088 buffers below the gates
+take 0.95 mW, and the capture delay's 49 chains, now below the out queue's and the histories'
+capture gates, take 0.06 mW. Sign-off's power check gives the figures of section
+Targets for the final layout (README.md). They are estimates at the typical corner, with the
+SRAMs on their Liberty models.

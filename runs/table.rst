@@ -43,7 +43,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 31   grade, spares in count  routed           +0.190    0        +0.100    7          0       2,320,480       ``22_grade_area.rst``
 32   grade, shared ties      placement        -0.208    -49.4    +0.020    not run    --      not kept        ``22_grade_area.rst``
 33   grade, scan_en budget   routed           +0.199    0        +0.100    2          0       2,287,320       ``22_grade_area.rst``
-34   grade, slack given back routed           +0.210    0        +0.101    3          0       2,281,580       ``22_grade_area.rst``
+34   grade, slack returned   routed           +0.210    0        +0.101    3          0       2,281,580       ``22_grade_area.rst``
 35   grade, clock clusters   routed           +0.143    0        not kept  3          0       not kept        ``22_grade_area.rst``
 36   grade, all three        routed           +0.198    0        +0.100    2          0       2,272,290       ``22_grade_area.rst``
 37   5c838f0, grade          GDS              +0.030    0        +0.073    2          0       2,272,812       ``22_grade_area.rst``
@@ -51,6 +51,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 39   9804255, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``23_release_1_6.rst``
 40   9804255, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``23_release_1_6.rst``
 41   9804255, grade release  GDS              +0.030    0        +0.073    2          0       2,272,812       ``23_release_1_6.rst``
+42   grade, clock gates      routed           +0.166    0        +0.100    22         0       2,261,149       ``25_grade_power.rst``
+43   gates, cap. scale 1.12  global route     -0.082    -0.7     +0.100    not kept   --      not kept        ``25_grade_power.rst``
+44   gates, margin 0.17      GDS              +0.119    0        +0.086    2          0       2,262,905       ``25_grade_power.rst``
+45   run 42 again            GDS              +0.045    0        +0.096    22         0       2,261,149       ``25_grade_power.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -95,4 +99,8 @@ placed setup figure is before the capture delay). Run 37 is run 36's configurati
 grade folder, hold-repaired on its routed layout and judged by a whole sign-off run with
 ``--record`` that renewed the grade's rows of runs/signoff.csv. Runs 38 to 41 are release 1.6: one ``make signoff
 SIGNOFF_FLAGS=--release`` from a fresh clone of ``9804255``.
-
+Runs 42 to 45 put the grade's banks behind clock gates. Run 42 was judged by the sign-off power check
+alone and by the flow's own timing; its folder was rebuilt under another setting, and run 45 is the same
+configuration again, with DEFs equal to run 42's, timed by sign-off. Run 43 was stopped after global
+route, where its figures are the flow's with the capacitance scale of 1.12. Run 44 is judged by a whole
+sign-off run and the own checks.
