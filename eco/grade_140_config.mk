@@ -8,6 +8,9 @@ export CORE_PERIOD = 7.142
 # the flops that capture a 512-word macro's read data are clocked this much after the macro
 # (specification, section 140 MHz grade), by delay chains on their leaves after the tree
 export SRAM_CAPTURE_SKEW = 0.75
+# an SRAM clock pin may lead the registers' mean arrival by at most this much, so that the pins and the
+# registers stay within the plan's skew of 0.25 ns
+export SRAM_CLOCK_LEAD = 0.1
 export POST_CTS_TCL = $(PROJECT_ROOT)/eco/grade_post_cts.tcl
 
 # leaf clusters of up to eight registers within 100 um: at the base's 50 um the grade's 13,500 registers

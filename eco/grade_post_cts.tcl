@@ -22,9 +22,37 @@ proc mean {values} {
     return [expr {$sum / [llength $values]}]
 }
 
+set block [ord::get_db_block]
+
+# The gates' subtrees add a level below their gate, so the balanced tree's registers arrive later than
+# the SRAM clock pins on the root's branches, and the plan's skew counts both. A clock pin further than
+# SRAM_CLOCK_LEAD ahead of the registers' mean takes buffers in front of it until it is not.
+set register_arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    lappend register_arrivals [clock_arrival $pin]
+}
+set register_mean [mean $register_arrivals]
+set lead_limit $::env(SRAM_CLOCK_LEAD)
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set added 0
+    while {[set lead [expr {$register_mean - [clock_arrival [get_pins $macro/A_CLK]]}]] > $lead_limit} {
+        if {$added == 3} {
+            error "$macro clock pin still [format %.3f $lead] ns ahead of the registers after $added buffers"
+        }
+        incr added
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $macro/A_CLK] \
+            -buffer_name ${macro}_clock_delay$added -net_name ${macro}_clock_delay$added
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "sram clock %-16s %.3f ns ahead of the register mean %.3f ns, %d buffers" \
+              $macro $lead $register_mean $added]
+}
+
 # capture registers of each 512-word macro: every register whose data input the read data reaches
 # within the cycle
-set block [ord::get_db_block]
 set skew_target $::env(SRAM_CAPTURE_SKEW)
 set groups {}
 foreach inst [$block getInsts] {
