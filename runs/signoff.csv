@@ -25,11 +25,11 @@ pantin_cgp_140,core_area_um2,3.56426e+06
 pantin_cgp_140,die_area_um2,3.64692e+06
 pantin_cgp_140,excepted_endpoints,342
 pantin_cgp_140,exceptions,12
-pantin_cgp_140,hold_slack_ns,0.072519
+pantin_cgp_140,hold_slack_ns,0.085127
 pantin_cgp_140,max_delays_ns,7.142
 pantin_cgp_140,period_ns,7.142
-pantin_cgp_140,power_mw,33.155
-pantin_cgp_140,setup_slack_ns,0.030009
+pantin_cgp_140,power_mw,22.6618
+pantin_cgp_140,setup_slack_ns,0.113674
 pantin_cgp_140,synth_cells,78639
 pantin_cgp_140,timed_endpoints,66483
 pantin_cgp_140,wire_length_um,4.6702e+06

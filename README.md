@@ -15,7 +15,7 @@ The picture is the routed wear revision of run 17, with its 194 spare cell group
 yellow: seven SRAMs, the keep-out at the north-east corner, pins on the west, east and
 south edges. The base revision has the same outline, pins, keep-out, macros and grid
 (runs/layout.png), and no spares. runs/layout_wear_eco1.png marks the 12 groups whose spares
-change 1 used. runs/layout_140.png is the 140 MHz grade of run 37, with the 256 flops that
+change 1 used. runs/layout_140.png is the 140 MHz grade of run 46, with the 256 flops that
 capture the 512-word SRAMs' read data in white and the point-stream output bank in cyan.
 
 The block comes in three revisions and a faster grade in one frozen outline. The **base** revision (the RTL
@@ -40,7 +40,11 @@ grade). It changes the RTL by a third patch (eco/grade_140.patch): the matcher's
 subtraction moves into a fourth score stage so that the rows' loop adds one addend (latency 90
 to 91 cycles), the IMU inputs are registered at the pins, every unit is reset from a registered
 copy of the core reset and the camera ready outputs from copies of their own, and the
-point-stream word is clocked through one gate that `pts_tready` enables. Its layout delays the
+point-stream word is clocked through one gate that `pts_tready` enables. A fourth patch
+(eco/grade_140_power.patch) clocks 28 register banks that hold their value through most of a
+line through gates whose enables are their load conditions, which brings the grade's power at
+the workload under the shipping revision's (doc/specification.rst, section 140 MHz grade,
+Power). Its layout delays the
 clock of the 256 flops that capture the 512-word SRAMs' read data by about 0.75 ns, builds a
 buffer tree under every reset copy and keeps the scan chain ends off those flops. It keeps its
 growth within the floorplan's bar by carrying the wear revision's number of spare groups,
@@ -74,12 +78,19 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off was
-0.168 ns under the flow's own figure at global route, because sign-off times the slow corner with
-1.12 times the extracted capacitance and the flow estimated with nominal values. The grade's
-estimates now take that scale and its repair margin is 0.18 ns (runs/24_flow_signoff_gap.rst),
-but no layout has been run with them yet. Its capture delay
-comes out at 0.76 to 0.82 ns routed, inside the own check's band of 0.65 to 0.95 ns. The reset's
+**What is open.** The grade's setup slack at sign-off in release 1.6 was 0.168 ns under the
+flow's own figure at global route, because sign-off times the slow corner with 1.12 times the
+extracted capacitance and the flow estimates with nominal values (runs/24_flow_signoff_gap.rst).
+The flow can scale its estimate only at both corners at once, and at 1.12 its hold repair grew
+sixfold and setup repair stalled, so the estimate stays nominal and the repair margin is set from
+the measured gap, 0.17 ns; the gap on the worst ends of the gated grade is 0.07 to 0.09 ns. `make
+g140-setup-gap` still fails on the gated grade, because an end that the repair never touched, 0.4 ns
+above the worst in the estimate, reads 0.279 ns slower at sign-off (runs/25_grade_power.rst). The
+grade's capture delay comes out at 0.73 to 0.81 ns routed, inside the own check's band of 0.65 to
+0.95 ns. The banks that load with every pixel (the ridge filters, the peak detectors' lookahead
+and left search, the line receivers) stay on the free clock, and its 1,499 flops take 9.1 mW of
+the grade's 22.7 mW, 4.3 mW of it in the ridge filters. The four-state reset check holds every clock gate's enable to a known value for 400 cycles
+after reset with idle inputs only. The reset's
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
 grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
 a table write that a core reset meets (doc/specification.rst, section Memories) rests on it at
@@ -103,8 +114,7 @@ latency limit is 11 for the wear revisions and the grade, against 18 for the bas
 take 2.2% of the wear revision's routed cell area and 2.0% of the grade's, and a stage of more than two bits is not
 served by them. The routing detour of an ECO net was not measured. The release DRC leaves out
 the deck's extra rules and its density rules; `make drc-extra` ran the extra rules on the base
-and the wear revision, run 20 on change 1 and run 26 on the grade's earlier layout, but not on
-release 1.6's grade.
+and the wear revision, run 20 on change 1, and `make drc-extra-grade` on release 1.7's grade.
 
 The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 (doc/specification.rst, section RTL freeze).
@@ -114,31 +124,31 @@ The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 Figures are from the release run of commit `9804255` (runs 38 to 41 of runs/table.rst), unless
 another source is named. The base's equal those of runs 7, 9, 12, 15, 18, 21 and 27, the wear
 revision's those of runs 17, 19, 22 and 28, change 1's those of runs 20, 23 and 29, and the
-grade's those of run 37. The block is one flat
+grade's those of run 46 (its power, timing and IR drop) and run 44 (the rest). The block is one flat
 level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Wear, change 1 | 140 MHz grade | Where |
 |---|---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; 7.142 ns for the grade | +0.636 ns | +0.599 ns | +0.599 ns | +0.030 ns at 7.142 ns | sign-off `slack` |
-| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | +0.073 ns | sign-off `slack` |
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns; 7.142 ns for the grade | +0.636 ns | +0.599 ns | +0.599 ns | +0.114 ns at 7.142 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps uncertainty | met | +0.076 ns | +0.087 ns | +0.087 ns | +0.085 ns | sign-off `slack` |
 | APB clock 50 MHz, scan shift 25 MHz | met | every mode and corner | every mode and corner | every mode and corner | every mode and corner | sign-off `slack` |
 | Line rate, one line pair per 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | bench run `workload` |
 | Latency, last pixel to first point | 112 cycles | 72 | 90 | 90 | 91 | bench run `latency` |
-| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | 0.12% (1.47 mV) | sign-off `ir`, doc/integration.rst |
-| Power at the workload (typical) | | 23.4 mW | 29.0 mW | 29.0 mW | 33.2 mW | sign-off `power` |
-| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.71 ns mean, 888 ps with the capture delay; 178 ps among the other registers, capture flops 0.76 to 0.82 ns after their SRAM (own check) | sign-off `clocks` |
+| Static IR drop per rail | 3% | 0.06% (0.74 mV) | 0.06% (0.69 mV) | 0.06% (0.69 mV) | 0.11% (1.36 mV) | sign-off `ir`, doc/integration.rst |
+| Power at the workload (typical corner, SRAMs on their Liberty models: an estimate) | 29.0 mW for the grade | 23.4 mW | 29.0 mW | 29.0 mW | 22.7 mW: clock 6.7, sequential 12.2, combinational 2.9, SRAMs 0.7 | sign-off `power`, `goals`; `make g140-power-units` |
+| Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.76 ns mean, 910 ps with the capture delay; 210 ps among the other registers and the SRAM clock pins, capture flops 0.73 to 0.81 ns after their SRAM (own check) | sign-off `clocks` |
 | DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| DRC with the deck's extra rules | none | 0 | 0 | 0 | 0 on run 26's layout; not run on this one | `make drc-extra`; run 20 |
+| DRC with the deck's extra rules | none | 0 | 0 | 0 | DRCEXTRA | `make drc-extra`, `make drc-extra-grade`; run 20 |
 | Metal-only change: cells added, removed, moved, resized | 0 | | | 0, 0, 0, 0 |  | sign-off `frozen` (`base_layers`) |
-| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 182 groups, 2,894 cells, 31,676 um2 | `scripts/check_spares.py` |
-| Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | 76,024 logic cells | `make cells`, `make wear-cells`, `make g140-cells` |
+| Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 178 groups, 2,858 cells, 32,031 um2 | `scripts/check_spares.py` |
+| Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | 74,757 logic cells | `make cells`, `make wear-cells`, `make g140-cells` |
 | Utilization at the floorplan | 50%; at most 55% | 50.0% | 52.2% | as the wear revision | 53.3% | `scripts/check_utilization.py` |
-| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | 58.4% | `make check-floorplan` |
+| Placed share of the routed layout | at most 58.8% | 54.0% | 58.0% | 58.0% | 58.1% | `make check-floorplan` |
 | Outline, about 1.3 to 1 | frozen | 2172.96 x 1678.32 um | the same | the same | the same | sign-off `placement`, `frozen` |
 | Pins, pin order, keep-out, macros, grid | as the base | | equal | equal | equal | `make wear-match`, `make eco1-match`, `make g140-match`, `make check-views` |
 | Keep-out 140 x 140 um, north-east | no cells, no routing | blockages | blockages | blockages | blockages | `make check-floorplan` |
 | Scan, eight chains within 10% | 10% | 1,546 to 1,547 | 1,631 to 1,632 | 1,631 to 1,649 | 1,656 to 1,657 | `make scan-shift` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.1% | 99.4%, 98.0% | 99.4%, 94.4% | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | 99.4%, 98.1% | 99.4%, 98.0% | 99.4%, 94.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
 The cell count is 2.3 times the
@@ -181,7 +191,8 @@ grade at 7.142 ns.
 | `make density` | the DRC with the deck's density rules on change 1's GDS, once, under build/so_density/ |
 | `make signoff` | the four levels from a clean checkout to GDS, their whole sign-off runs, the own checks on each, and the views; `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make views`, `make check-views` | hand-off views of the four levels under build/views/ with the spare lists, their comparison with the base, the abstract check for the top level and the spare list checks (doc/integration.rst) |
-| `make drc-extra` | the DRC with the deck's extra rules on both revisions' final GDS, once, under build/so_drc_extra/ |
+| `make drc-extra`, `make drc-extra-grade` | the DRC with the deck's extra rules on the base's, the wear revision's and the grade's final GDS, once each, under build/so_drc_extra/ |
+| `make g140-power`, `make g140-power-units` | the grade's sign-off power check in its own folder, and its per-instance power summed by unit and kind of cell, with each clock gate's open share (`POWER_BEFORE` compares with another run) |
 | `make wear-picture` | the wear layout with its spare groups marked (runs/layout_wear.png) |
 | `make scan-shift`, `make xprop`, `make clock-tree` | the project's own checks (checks/README.rst) |
 
