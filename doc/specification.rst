@@ -1132,6 +1132,14 @@ data (every flop that the read data reaches within the cycle) and drives them fr
 Each new leaf is a delay cell and a ``sg13g2_buf_4`` in front of one old leaf's capture flops,
 chosen so that the group's mean arrival is the macro's clock arrival plus
 ``SRAM_CAPTURE_SKEW`` (0.75 ns). Timing repair then runs on the built tree.
+
+The clock gates of section Power put most registers one level below a gate, and the tree
+balances a gate's clock pin with the other sinks of its branch, so the registers arrive later
+than the SRAM clock pins on the root's branches. Before the capture delay is added, an SRAM
+clock pin that leads the registers' mean arrival by more than ``SRAM_CLOCK_LEAD`` (0.1 ns)
+takes a ``sg13g2_buf_4`` in front of it, and again until it does not. In run 46 cal0's pin
+led by 0.124 ns and took one buffer. Without it, cal0's pin came 0.271 ns before the latest
+register on the routed layout of run 44.
 ``checks/clock_tree.tcl`` measures the groups of the final layout:
 
 ====================================== ======= ===============================================
@@ -1296,7 +1304,7 @@ Registers that load with every pixel stay on the free clock: the ridge filters' 
 windows, the peak detectors' lookahead, response history and left search, and the line
 receivers. At the workload a camera sends a pixel pair in 31% of cycles.
 
-.. list-table:: Gated banks of the grade (share of clock cycles in which the gate is open, at the workload, from sign-off's activity on the final netlist)
+.. list-table:: Gated banks of the grade (share of clock cycles in which the gate is open, at the workload, from sign-off's activity on the final netlist of run 46)
    :header-rows: 1
    :widths: 20 34 28 8 10
 
@@ -1402,12 +1410,12 @@ the gate, which the tree places above its own sinks' leaf buffers and so clocks 
 leaf level earlier than its flops. No new gate is on the width paths: the width registers
 take the peak test's result as their enable, and their data paths are unchanged.
 
-With the gates, 11,756 of the 13,255 flops (88.7%) are behind a gate. The clock tree keeps
+With the gates, 11,756 of the 13,255 flops (88.7%) are behind a gate (``make g140-power-units``). The clock tree keeps
 the Liberty fanout limit of 8, so its cost follows the count of sinks on the free clock. The
-1,499 ungated flops and the 63 gates need at least 196 leaf buffers. The tree builder, which
-clusters sinks within 100 um, uses 310 (248 of them ``sg13g2_buf_4``), which take 2.75 mW, and
+1,499 ungated flops and the 63 gates need at least 196 leaf buffers. In run 46 the tree
+builder, which clusters sinks within 100 um, uses 310 (248 of them ``sg13g2_buf_4``), which take 2.75 mW, and
 their trunk of 119 buffers of sizes 1 to 16 takes 2.79 mW. The 2,088 buffers below the gates
 take 0.95 mW, and the capture delay's 49 chains, now below the out queue's and the histories'
-capture gates, take 0.06 mW. Sign-off's power check gives the figures of section
-Targets for the final layout (README.md). They are estimates at the typical corner, with the
+capture gates, take 0.06 mW. Sign-off's power check gives 22.66 mW for the layout of run 46: clock 6.74 mW, sequential
+12.24, combinational 2.94 and the SRAMs 0.74. They are estimates at the typical corner, with the
 SRAMs on their Liberty models.

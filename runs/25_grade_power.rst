@@ -34,29 +34,47 @@ repair on the routed layout.
 
 Run 44 keeps the nominal estimate and sets the margin from the measured gap, 0.17 ns (the gap on
 run 37's worst end was 0.168 ns). Sign-off read +0.119 ns against the flow's +0.205 ns at
-global route on the same end. Run 46 is run 44's configuration from the committed files in the
-main grade folder; its routed DEF after hold repair equals run 44's (SHA-256 ``3a03a00b``).
+global route on the same end, and passed every check but ``record`` (the power figure). The
+same configuration from the committed files in the main grade folder gave a routed DEF equal to
+run 44's (SHA-256 ``3a03a00b``). The own clock tree check failed on run 44::
 
-========================================= ================ ================ ================
-Figure (sign-off, slow and fast corners)  Run 37 (1.6)     Run 45           Run 44
-========================================= ================ ================ ================
-setup, func, slow                         +0.030 ns        +0.045 ns        +0.119 ns
-worst setup end                           ``u_peak1.left_  ``u_triangulate. ``u_triangulate.
-                                          search[15]``     interpolate_     interpolate_
-                                                           spread[10]``     spread[6]``
-width paths, slow                         +0.030 ns        not read         +0.172 ns
-hold, fast                                +0.073 ns        +0.096 ns        +0.086 ns
-recovery, slow                            +3.932 ns        +3.617 ns        +3.675 ns
-removal, fast                             +0.248 ns        +0.299 ns        +0.291 ns
-new gates' enables, slow                  (none)           not read         +1.184 ns and up
-placed share                              58.4%            58.0%            58.0%
-power at the workload                     33.155 mW        22.374 (run 42)  22.658 mW
-========================================= ================ ================ ================
+    other registers and SRAM clock pins  12683    1.749    1.576    1.848    0.271  FAIL (insertion 1.848, skew 0.271)
+
+Cause. Most registers now sit one level below a gate, while the SRAM clock pins hang on the
+root's branches, so cal0's pin came 0.173 ns ahead of the registers' mean arrival. Fix.
+``eco/grade_post_cts.tcl`` puts a ``sg13g2_buf_4`` in front of any SRAM clock pin that leads
+the mean by more than ``SRAM_CLOCK_LEAD`` (0.1 ns), before the capture delay is chosen::
+
+    sram clock u_cal0.u_macro   -0.000 ns ahead of the register mean 1.995 ns, 1 buffers
+
+Run 46 is that layout. The own check then reads 0.210 ns (cal0's pin at 1.698 ns, the registers
+from 1.667 to 1.856 ns), and sign-off's power, slack and IR checks with ``--record`` renewed the
+grade's rows of runs/signoff.csv: 22.662 mW, setup +0.114 ns, hold +0.085 ns. Its scan shift
+check passed on all eight chains (1,656 to 1,657 flops) and its SRAM path check passed with the
+reset's assertion into the macro enables at +1.123 ns setup and +0.594 ns hold.
+
+========================================= ================ ================ ================ ================
+Figure (sign-off, slow and fast corners)  Run 37 (1.6)     Run 45           Run 44           Run 46
+========================================= ================ ================ ================ ================
+setup, func, slow                         +0.030 ns        +0.045 ns        +0.119 ns        +0.114 ns
+hold, fast                                +0.073 ns        +0.096 ns        +0.086 ns        +0.085 ns
+recovery, slow                            +3.932 ns        +3.617 ns        +3.675 ns        +3.726 ns
+removal, fast                             +0.248 ns        +0.299 ns        +0.291 ns        +0.288 ns
+width paths, slow                         +0.030 ns        not read         +0.172 ns        not read
+new gates' enables, slow                  (none)           not read         +1.184 ns and up not read
+clock skew, other registers (own check)   0.178 ns         not run          0.271 ns         0.210 ns
+placed share                              58.4%            58.0%            58.0%            58.1%
+power at the workload                     33.155 mW        22.374 (run 42)  22.658 mW        22.662 mW
+========================================= ================ ================ ================ ================
+
+The worst setup end of run 37 was ``u_peak1.left_search[15]`` on the width paths. In runs 44 to
+46 it is ``u_triangulate.interpolate_spread``.
 
 Power by kind and by unit
 -------------------------
 
-From ``make g140-power-units`` on run 37 and run 44:
+From ``make g140-power-units`` on run 37 and run 44 (run 46 differs by less than 0.01 mW in
+each row):
 
 ============================= ======= ======== =========
 Kind                          Run 37  Run 44   Change

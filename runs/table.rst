@@ -55,6 +55,7 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 43   gates, cap. scale 1.12  global route     -0.082    -0.7     +0.100    not kept   --      not kept        ``25_grade_power.rst``
 44   gates, margin 0.17      GDS              +0.119    0        +0.086    2          0       2,262,905       ``25_grade_power.rst``
 45   run 42 again            GDS              +0.045    0        +0.096    22         0       2,261,149       ``25_grade_power.rst``
+46   grade, SRAM clock lead  GDS              +0.114    0        +0.085    3          0       2,265,435       ``25_grade_power.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -103,4 +104,6 @@ Runs 42 to 45 put the grade's banks behind clock gates. Run 42 was judged by the
 alone and by the flow's own timing; its folder was rebuilt under another setting, and run 45 is the same
 configuration again, with DEFs equal to run 42's, timed by sign-off. Run 43 was stopped after global
 route, where its figures are the flow's with the capacitance scale of 1.12. Run 44 is judged by a whole
-sign-off run and the own checks.
+sign-off run and the own checks. Run 46 adds the SRAM clock lead and is judged by the sign-off power,
+slack and IR checks with ``--record``, which renewed the grade's rows of runs/signoff.csv, and by the
+own clock tree, scan shift and SRAM path checks.
