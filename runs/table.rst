@@ -56,6 +56,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 44   gates, margin 0.17      GDS              +0.119    0        +0.086    2          0       2,262,905       ``25_grade_power.rst``
 45   run 42 again            GDS              +0.045    0        +0.096    22         0       2,261,149       ``25_grade_power.rst``
 46   grade, SRAM clock lead  GDS              +0.114    0        +0.085    3          0       2,265,435       ``25_grade_power.rst``
+47   1f5b9ba, base release   GDS              +0.636    0        +0.076    1          0       2,151,550       ``26_release_1_7.rst``
+48   1f5b9ba, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``26_release_1_7.rst``
+49   1f5b9ba, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``26_release_1_7.rst``
+50   1f5b9ba, grade release  GDS              +0.114    0        +0.085    3          0       2,265,435       ``26_release_1_7.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -107,3 +111,5 @@ route, where its figures are the flow's with the capacitance scale of 1.12. Run 
 sign-off run and the own checks. Run 46 adds the SRAM clock lead and is judged by the sign-off power,
 slack and IR checks with ``--record``, which renewed the grade's rows of runs/signoff.csv, and by the
 own clock tree, scan shift and SRAM path checks.
+Runs 47 to 50 are release 1.7: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+``1f5b9ba``, whose final DEFs equal runs 38 to 40 and run 46.

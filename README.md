@@ -51,23 +51,23 @@ growth within the floorplan's bar by carrying the wear revision's number of spar
 sharing tie cells, giving the scan enable no budget that no mode needs, and giving slack beyond
 the repair margin back as area (doc/specification.rst, section 140 MHz grade, Area).
 
-**What is signed off.** Release 1.6 is this commit. Its figures come from one `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `9804255` (runs 38 to 41,
-100 minutes, peak memory 22.8 GB, runs/23_release_1_6.rst). The commits after it change only
-documents, run records and a make target that reports, and take the grade's placed share off
-signoff/pending. It ended `SIGNOFF PASS pantin_cgp: 30
-passed` for the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear revision, `SIGNOFF
-PASS pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed`
-for the 140 MHz grade, all with the release bars, and the command exited 0. Every own check
-passed on all four levels: scan shift through all eight chains, the four-state reset check, the
-clock tree report (with the grade's sink groups), the floorplan checks (the grade's placed share
-58.4% against 58.8%), utilization, the layout comparison with the base, the grade's SRAM paths
-with the reset's assertion into the macro enables, and the comparison, abstract check and spare
-list checks of the views. The final DEFs of the base, the wear revision and change 1 equal
-release 1.5's byte for byte. The grade meets 7.142 ns with +0.030 ns of setup and +0.073 ns of
-hold, at 33.2 mW. Its layout places 46,840 um2 less than release 1.5's: the spares 25,224 um2
-less, the tie cells 5,284, setup repair 12,488 and the clock tree and capture delay 5,623, while
-hold and electrical repair grew by 1,779 (routed layouts, runs/22_grade_area.rst).
+**What is signed off.** Release 1.7 is this commit. Its figures come from one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a fresh clone of commit `1f5b9ba` (runs 47 to 50,
+129 minutes, peak memory 30.1 GB with other runs alongside, runs/26_release_1_7.rst). The commits after it change only documents, run records
+and the layout picture, and take the grade's power off signoff/pending. It ended `SIGNOFF PASS
+pantin_cgp: 30 passed` for the base, `SIGNOFF PASS pantin_cgp_wear: 31 passed` for the wear
+revision, `SIGNOFF PASS pantin_cgp_wear_eco1: 31 passed` for change 1 and `SIGNOFF PASS pantin_cgp_140: 31 passed` for the
+140 MHz grade, all with the release bars, and the command exited 0. The grade's verdict includes
+its power goal of at most 29.0 mW. Every own check passed on all four levels: scan shift through
+all eight chains, the four-state reset check (with every clock gate's enable), the clock tree report
+(with the grade's sink groups), the floorplan checks (the grade's placed share 58.1% against 58.8%),
+utilization, the layout comparison with the base, the grade's SRAM paths with the reset's
+assertion into the macro enables, and the comparison, abstract check and spare list checks of the
+views. The final DEFs of the base, the wear revision and change 1 equal release 1.6's byte for
+byte, and the grade's equals run 46's. The grade meets 7.142 ns with +0.114 ns of setup and
++0.085 ns of hold, at 22.7 mW against release 1.6's 33.2 mW, with 88.7% of its flops behind a
+clock gate (runs/25_grade_power.rst). Release 1.6's grade, without the clock gates, stays
+buildable from tag `v1.6`; it was not built again for this release.
 
 Change 1 adds 17 registers and five gates. `eco/wear_eco1_plan.py` makes each from the
 nearest spare of its kind (17 flops, three multiplexers, a NAND, a NOR and a tie-low cell),
@@ -78,7 +78,7 @@ paths have +1.161 ns and +0.155 ns, and no hold repair was needed. Scan chain 5 
 the block alone for Activ, Metal1 to Metal5 and both top metals, which the chip's fill over
 the block must meet (doc/integration.rst, section Fill and density).
 
-**What is open.** The grade's setup slack at sign-off in release 1.6 was 0.168 ns under the
+**What is open.** Nothing is listed in signoff/pending. The grade's setup slack at sign-off in release 1.6 was 0.168 ns under the
 flow's own figure at global route, because sign-off times the slow corner with 1.12 times the
 extracted capacitance and the flow estimates with nominal values (runs/24_flow_signoff_gap.rst).
 The flow can scale its estimate only at both corners at once, and at 1.12 its hold repair grew
@@ -121,10 +121,10 @@ The outline is frozen at 2172.96 x 1678.32 um (3,646,922 um2) in flow/outline.mk
 
 ## Targets
 
-Figures are from the release run of commit `9804255` (runs 38 to 41 of runs/table.rst), unless
-another source is named. The base's equal those of runs 7, 9, 12, 15, 18, 21 and 27, the wear
-revision's those of runs 17, 19, 22 and 28, change 1's those of runs 20, 23 and 29, and the
-grade's those of run 46 (its power, timing and IR drop) and run 44 (the rest). The block is one flat
+Figures are from the release run of commit `1f5b9ba` (runs 47 to 50 of runs/table.rst), unless
+another source is named. The base's equal those of runs 7, 9, 12, 15, 18, 21, 27 and 38, the wear
+revision's those of runs 17, 19, 22, 28 and 39, change 1's those of runs 20, 23, 29 and 40, and the
+grade's those of run 46. The block is one flat
 level, so its flat timing is the level's own timing.
 
 | Target (specification) | Limit | Base | Wear | Wear, change 1 | 140 MHz grade | Where |
@@ -138,7 +138,7 @@ level, so its flat timing is the level's own timing.
 | Power at the workload (typical corner, SRAMs on their Liberty models: an estimate) | 29.0 mW for the grade | 23.4 mW | 29.0 mW | 29.0 mW | 22.7 mW: clock 6.7, sequential 12.2, combinational 2.9, SRAMs 0.7 | sign-off `power`, `goals`; `make g140-power-units` |
 | Clock `clk` insertion and skew (plan) | 2.2 ns, 250 ps | 1.71 ns, 196 ps | 1.89 ns, 188 ps | 1.89 ns, 188 ps | 1.76 ns mean, 910 ps with the capture delay; 210 ps among the other registers and the SRAM clock pins, capture flops 0.73 to 0.81 ns after their SRAM (own check) | sign-off `clocks` |
 | DRC, LVS, antennas, router violations | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| DRC with the deck's extra rules | none | 0 | 0 | 0 | DRCEXTRA | `make drc-extra`, `make drc-extra-grade`; run 20 |
+| DRC with the deck's extra rules | none | 0 | 0 | 0 | 0 (862 rules, on run 46's GDS, whose DEF the release's equals) | `make drc-extra`, `make drc-extra-grade`; run 20 |
 | Metal-only change: cells added, removed, moved, resized | 0 | | | 0, 0, 0, 0 |  | sign-off `frozen` (`base_layers`) |
 | Spare cells, metal-only changes | | none | 194 groups, 3,114 cells, 34,876 um2 | 3,091 cells left | 178 groups, 2,858 cells, 32,031 um2 | `scripts/check_spares.py` |
 | Cells | 31,000; 33,500 | 70,700 logic cells | 74,106 logic cells | 74,106 logic cells | 74,757 logic cells | `make cells`, `make wear-cells`, `make g140-cells` |
