@@ -90,7 +90,9 @@ grade's capture delay comes out at 0.73 to 0.81 ns routed, inside the own check'
 0.95 ns. The banks that load with every pixel (the ridge filters, the peak detectors' lookahead
 and left search, the line receivers) stay on the free clock, and its 1,499 flops take 9.1 mW of
 the grade's 22.7 mW, 4.3 mW of it in the ridge filters. The four-state reset check holds every clock gate's enable to a known value for 400 cycles
-after reset with idle inputs only. The reset's
+after reset with idle inputs only. The grade's clock gates were not put through a design review of their own
+(doc/design_review.rst has none for them); the checks above and runs/25_grade_power.rst are their
+only record. The reset's
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
 grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
 a table write that a core reset meets (doc/specification.rst, section Memories) rests on it at
