@@ -1241,10 +1241,11 @@ reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% a
   scale of 1.12 multiplied the hold repair sixfold (runs/25_grade_power.rst).
 
 The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
-In release 1.6 the grade places 1,606,811 um2, 58.4%, with 182 spare groups (41 full and 141
-logic, 2,894 cells, 31,676 um2). Its slack is thin on the width paths, so there a change of one
-gate level through the nearest spare would miss 7.142 ns by up to 0.37 ns (the spare list
-check's report in the release run). A change there needs the slack of the wear revision's
+In release 1.7 the grade places 1,599,434 um2, 58.1%, with 178 spare groups (47 full and 131
+logic, 2,858 cells, 32,031 um2); release 1.6 placed 58.4%. Its slack is thin on the peak
+detectors' lookahead and the triangulation's interpolation, so there a change of one gate level
+through the nearest spare would miss 7.142 ns by up to 0.30 ns (the spare list check's report in
+the release run of release 1.7). A change there needs the slack of the wear revision's
 clock, or a revision of the layout.
 
 RTL changes

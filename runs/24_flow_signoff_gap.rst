@@ -165,3 +165,12 @@ Failed or not checked
   not changed. Detailed placement sources the platform's values itself, but it repairs nothing.
 * Per-corner layer values stay unusable until the router's global-route estimate keeps its routes
   with them.
+
+Later
+-----
+
+Run 43 (runs/25_grade_power.rst) laid the clock-gated grade out with the scale of 1.12 and the
+margin of 0.18 ns. Hold repair after global route added 1,060 buffers instead of 170, and setup
+repair stalled 0.082 ns short, so the grade went back to the nominal estimate (``WIRE_CAP_SCALE``
+= 1.0) with a margin of 0.17 ns, the gap on run 37's worst end. ``make g140-setup-gap`` fails by
+its rule on the layouts made so.

@@ -66,6 +66,17 @@ mutants caught                          28 of 30,      28 of 30,
 
 The power figures are estimates at the typical corner, with the SRAMs on their Liberty models.
 
+The grade's SRAM path check gave the reset's assertion into the macro enables at least +1.123 ns of
+setup (``u_cal0.u_macro/A_WEN``) and +0.594 ns of hold (``u_hist1.u_macro/A_WEN``). The spare list
+check passed with ``47 full groups, at most 51 by the plan`` and ``131 logic groups, at most 143 by
+the plan``. Its report of what a one-gate change through the nearest spare leaves is still negative
+on the grade's tightest logic, for example::
+
+    slack left after a change through the nearest spare: nand2_1 -0.175 ns (u_triangulate.interpolate_spread[7]$_DFF_PP0_: +0.114 ns, 46 um); xor2_1 -0.301 ns (...)
+
+while the rotation compare and the limit registers keep +0.9 ns and more. The figures are a
+report, not a bar.
+
 Extra-rules DRC. ``make drc-extra-grade`` ran the deck's 862 rules on run 46's GDS, whose final DEF
 the release's equals, with ``--only drc`` and its own folder::
 

@@ -94,14 +94,14 @@ after reset with idle inputs only. The grade's clock gates were not put through 
 (doc/design_review.rst has none for them); the checks above and runs/25_grade_power.rst are their
 only record. The reset's
 assertion into the SRAM enables is not a sign-off item: `make g140-sram-paths` times it on the
-grade's final layout (+1.352 ns setup, +0.526 ns hold) but on no released level, and the rule for
+grade's final layout (+1.123 ns setup, +0.594 ns hold in the release run) but on no released level, and the rule for
 a table write that a core reset meets (doc/specification.rst, section Memories) rests on it at
 gate level, while the run `table_reset` checks that rule on the RTL only. The grade's mutant 15
 is caught only by the run `imu_handshake`, which sign-off's twelve runs can't hold (R8). At
 7.142 ns a one-gate metal-only change through the nearest spare would miss the clock on the
-peak detectors' width paths and the wear product (down to -0.367 ns by the spare list check's
-report), so the grade's spares serve only the wear logic with more slack, such as the rotation
-compare and the limit registers (runs/23_release_1_6.rst). All revisions are 2.2 to 2.3 times the planned cell
+peak detectors' lookahead and the triangulation's interpolation (down to -0.301 ns by the spare
+list check's report in the release run), so the grade's spares serve only the wear logic with
+more slack, such as the rotation compare and the limit registers (runs/26_release_1_7.rst). All revisions are 2.2 to 2.3 times the planned cell
 counts of 31,000 and 33,500 (section Targets). The rtl check rests on random cycles for 757
 (base), 783 (wear), 796 (change 1) and 634 (grade) of its compare points, and equivalence is
 proved with `scan_en` at 0 only. Mutants 20, 26 and 92 of the base's draw, 20 and 92 of the
