@@ -177,7 +177,7 @@ class PairSelector:
 
         pairs = []
         while self.held[0] and self.held[1]:
-            dt = wrap(self.held[0][0].start - self.held[1][0].start, 16)
+            dt = self.held[0][0].start - self.held[1][0].start
             if abs(dt) <= 1024:
                 pairs.append((self.held[0].pop(0), self.held[1].pop(0)))
             else:
@@ -598,8 +598,8 @@ class CgpModel:
 
         if any(not 0 <= p < 1024 for p in pixels):
             raise ValueError("pixels are unsigned 10-bit")
-        if not 0 <= start < 0x10000:
-            raise ValueError("start-of-line time is unsigned 16-bit")
+        if start < 0:
+            raise ValueError("start-of-line time is a cycle count, never negative")
 
         found = front_end(pixels, self.filter_in_use[camera], self.thresholds[camera],
                           self.candidates)

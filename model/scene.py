@@ -188,7 +188,7 @@ class Case:
         return ridges
 
     def line_pair(self, wires, clutter=((), ()), skew=37, framing=("ok", "ok"), noise=2.5):
-        starts = (self.time & 0xFFFF, (self.time + skew) & 0xFFFF)
+        starts = (self.time, self.time + skew)
         order = (0, 1) if skew >= 0 else (1, 0)
         for camera in order:
             if framing[camera] == "none":

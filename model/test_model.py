@@ -123,11 +123,22 @@ def test_keep_strongest():
 def test_pair_selection_window_and_wrap():
     selector = cgp.PairSelector()
     assert selector.finish(0, cgp.ListEntry([], 65500, 0)) == []
-    pairs = selector.finish(1, cgp.ListEntry([], 100, 0))
+    pairs = selector.finish(1, cgp.ListEntry([], 66524, 0))
     assert len(pairs) == 1
-    selector.finish(0, cgp.ListEntry([], 0, 1))
-    assert selector.finish(1, cgp.ListEntry([], 1025, 1)) == []
+    selector.finish(0, cgp.ListEntry([], 70000, 1))
+    assert selector.finish(1, cgp.ListEntry([], 71025, 1)) == []
     assert selector.unpaired == [1, 0]
+
+
+def test_pair_selection_after_a_pause():
+    # a list held through a pause is older than a fresh list, whatever the pause
+    for pause in (40000, 65536 + 300, 3 * 65536):
+        selector = cgp.PairSelector()
+        assert selector.finish(0, cgp.ListEntry([], 1000, 0)) == []
+        assert selector.finish(1, cgp.ListEntry([], 1000 + pause, 0)) == []
+        assert selector.unpaired == [1, 0]
+        pairs = selector.finish(0, cgp.ListEntry([], 1000 + pause, 1))
+        assert [(first.number, second.number) for first, second in pairs] == [(1, 0)]
 
 
 def test_pair_selection_third_list():

@@ -442,9 +442,9 @@ class Run:
                     continue
                 if job.mode == MODE_NORMAL:
                     numbers[job.camera][model.line_number[job.camera]] = job.index
-                    model.line(job.camera, job.pixels, job.start & 0xFFFF, "ok")
+                    model.line(job.camera, job.pixels, job.start, "ok")
                 else:
-                    model.line(job.camera, None, job.start & 0xFFFF, "bad")
+                    model.line(job.camera, None, job.start, "bad")
             else:
                 action(model)
 
