@@ -59,15 +59,15 @@ first beat and ends with ``tlast`` on beat 2,047. Beats before the first ``tuser
 discarded. A malformed line is counted in the camera's framing error counter and produces
 no candidate list. In detail:
 
-=============================================== =============================================
-Event                                           Outcome
-=============================================== =============================================
-``tuser`` on a beat                             the beat is beat 0 of a new line; a line in progress is malformed
-``tlast`` on beat 2,047                         the line is well-framed and ends
-``tlast`` on any other beat                     the line is malformed and ends; beats up to the next ``tuser`` are discarded
-beat 2,047 without ``tlast``                    the line is malformed and ends; beats up to the next ``tuser`` are discarded
-beat with neither flag outside a line           discarded
-=============================================== =============================================
+================================================================ =============================================
+Event                                                            Outcome
+================================================================ =============================================
+``tuser`` on a beat                                              the beat is beat 0 of a new line; a line in progress is malformed
+``tlast`` on beat 2,047                                          the line is well-framed and ends
+``tlast`` on any other beat                                      the line is malformed and ends; beats up to the next ``tuser`` are discarded
+beat 2,047 without ``tlast``                                     the line is malformed and ends; beats up to the next ``tuser`` are discarded
+beat without ``tuser`` outside a line, with or without ``tlast`` discarded, not counted
+================================================================ =============================================
 
 Each camera numbers its well-framed lines from 0 after a core reset, modulo 4,096. The
 start-of-line time of a line is the value of a free-running 16-bit cycle counter in the
@@ -124,12 +124,15 @@ While the core is in reset ``imu_ready`` is low.
 APB
 ---
 
-The bridge is an APB3 slave. Every transfer is carried into the core domain by a request
-toggle and answered by an acknowledge toggle, so ``pready`` is low for a few ``pclk``
-cycles of every access phase. While either domain is in reset, every transfer is answered
-in its own access phase with ``pslverr`` high, ``pready`` high and ``prdata`` 0, and has no
-effect. An access to an unmapped address is answered with ``pslverr`` high and has no
-effect. A write to a read-only register or field is ignored without an error.
+The bridge is an APB3 slave. ``pclk`` may run at any frequency up to 50 MHz, and may stop
+between transfers while ``presetn`` is high. Every transfer is carried into the core domain
+by a request toggle and answered by an acknowledge toggle, so ``pready`` is low for a few
+``pclk`` cycles of every access phase. A transfer made while either domain is in reset has
+no effect. It is answered with ``pslverr`` high, ``pready`` high and ``prdata`` 0 in its
+first access cycle, except a transfer whose setup phase ends at the third ``pclk`` edge
+after ``presetn`` rises, which is answered so after one wait state. An access to an
+unmapped address is answered with ``pslverr`` high and has no effect. A write to a
+read-only register or field is ignored without an error.
 
 Resets
 ------
@@ -142,13 +145,13 @@ falls, and a table write is either made with its own row and data or not made.
 =================================== ==============================================================
 Event                               Outcome
 =================================== ==============================================================
-``rst_n`` low                       from the third ``clk`` edge after ``rst_n`` falls, every core register, counter, list, track, queue word and the roll filter state is cleared, configuration registers return to their reset values, and ``cam0_tready``, ``cam1_tready``, ``imu_ready`` and ``pts_tvalid`` are low; until then the core runs on, and whatever it accepted is lost to the reset
-``rst_n`` rises                     two ``clk`` cycles later the core runs; a camera beat offered in the first cycle after that is accepted, and beats before the next ``tuser`` are discarded
-``rst_n`` rises, 140 MHz grade      as above, but three ``clk`` cycles later, because each unit's reset passes a registered copy
+``rst_n`` low                       from the third ``clk`` edge after ``rst_n`` falls, every core register, counter, list, track, queue word and the roll filter state is cleared, and configuration registers return to their reset values. Until then the core runs on, and whatever it accepted is lost to the reset. ``cam0_tready``, ``cam1_tready``, ``imu_ready`` and ``pts_tvalid`` fall just after the second ``clk`` edge after ``rst_n`` falls, so they are low at the third
+``rst_n`` rises                     the camera ready outputs rise just after the second ``clk`` edge after ``rst_n`` rises, so a beat offered then is accepted at the next edge. ``imu_ready`` rises one ``clk`` cycle after the camera ready outputs. Beats before the next ``tuser`` are discarded
+``rst_n`` rises, 140 MHz grade      as above, but the camera ready outputs rise just after the third ``clk`` edge, because each unit's reset passes a registered copy
 ``presetn`` low                     from the third ``pclk`` edge after ``presetn`` falls, the APB side is cleared; the core keeps running with its configuration; a core response to a transfer that the reset cut short is dropped
 either reset low                    the bridge's request and acknowledge toggles on both sides are cleared, so no transfer is replayed or lost; every transfer is answered with ``pslverr`` until both sides are out of reset
 either reset                        table contents (calibration, threshold, history) are kept
-``rst_n`` during a table write      the write is made with its own address and data if its macro takes it at or before the second ``clk`` edge after ``rst_n`` falls, and is not made otherwise; the access ends with ``pslverr`` either way, and no other word of any table changes
+``rst_n`` during a table write      the write is made with its own address and data if its macro takes it at or before the second ``clk`` edge after ``rst_n`` falls, and is not made otherwise. No other word of any table changes. The access ends as given under Requests that meet
 ``rst_n`` in a write, 140 MHz grade as above, at the same edge, because the reset copies fall at once with the synchronized reset
 =================================== ==============================================================
 
@@ -166,10 +169,10 @@ Address     Name          Access Fields
 0x0008      COMMIT        RW1S   [0] filter set pending, [1] matcher set pending, [2] wear set pending (wear revision; reads 0 in the base)
 0x0010      COEF01        RW     [11:0] c0, [27:16] c1 (signed)
 0x0014      COEF23        RW     [11:0] c2, [27:16] c3 (signed)
-0x0018      MATCH_W       RW     [11:0] bonus, [23:16] amplitude weight, [31:24] disparity weight
+0x0018      MATCH_W       RW     [11:0] bonus (unsigned), [23:16] amplitude weight, [31:24] disparity weight
 0x001C      MATCH_OCC     RW     [9:0] occlusion cost
 0x0020      LAYER0        RW     [15:0] contact start disparity (signed, 1/16 pixel), [27:16] contact reach (1/16 pixel)
-0x0024      LAYER1        RW     [15:0] messenger start disparity, [27:16] messenger reach
+0x0024      LAYER1        RW     [15:0] messenger start disparity (signed, 1/16 pixel), [27:16] messenger reach (1/16 pixel)
 0x0028      BASELINE      RW     [15:0] camera baseline B (0.1 mm)
 0x002C      TRACK_CFG     RW     [15:0] layer boundary height (0.1 mm), [19:16] miss limit
 0x0030      KF_GAIN0      RW     [15:0] K0 roll gain, [31:16] K1 rate gain (unsigned, 2^-16 units)
@@ -213,6 +216,10 @@ pair is compared with one limit. A set that is not pending is never copied, so
 a line is never processed with a mixed set. The host must not write a set while its
 COMMIT bit reads 1. The core reset returns the shadows and the copies in use to their reset values.
 
+BASELINE, TRACK_CFG, KF_GAIN0 and KF_GAIN1 are not shadowed. A write to one of them takes
+effect at once, and a line pair or an IMU sample in processing may use either value, point
+by point (step by step for the gains).
+
 Tables
 ~~~~~~
 
@@ -239,9 +246,9 @@ History ring
 ~~~~~~~~~~~~
 
 At the end of each well-framed line the camera's history ring receives one record: a
-header word ([31:20] line number, [4:0] candidate count) and one word per candidate in
-position order ([31:16] amplitude, [15:0] position). Words are written at HIST_PTR, which
-then advances modulo 512. While ``CTRL.hist_freeze`` is set no record is started; a
+header word ([31:20] line number, [4:0] candidate count, other bits 0) and one word per
+candidate in position order ([31:16] amplitude, [15:0] position). Words are written at
+HIST_PTR, which then advances modulo 512. While ``CTRL.hist_freeze`` is set no record is started; a
 record in progress is completed. Clearing the bit lets the next record start.
 
 Tracks
@@ -263,7 +270,7 @@ pending filter set and a start of line          the set is used for the whole li
 APB write to a shadow and the set's copy        the copy takes the shadow as it was before the write
 track clear and track update                    the clear wins
 COMMIT[2] write and a line pair's first word    wear revision: the line pair uses the copy it had; the new set is copied at the next line pair's first word
-``rst_n`` with an APB access in flight          the access ends with ``pslverr``; it is not replayed after the reset
+``rst_n`` with an APB access in flight          the access ends with ``pslverr`` and is not replayed after the reset. An access that the core finished before its reset took effect can still end with OKAY, up to the fourth ``pclk`` edge after ``rst_n`` falls at the rated clocks. A write so answered was made, and a register write is then cleared by the reset
 ``presetn`` with an APB access in flight        the core completes or drops the access; its response is discarded
 first cycle after either reset                  an APB transfer started then is answered with ``pslverr`` until both sides are out of reset, and is carried normally afterwards
 =============================================== =======================================================

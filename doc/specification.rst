@@ -102,11 +102,12 @@ carried ``tuser``.
 Pair selection
 ~~~~~~~~~~~~~~
 
-Each camera holds up to two finished lists, oldest first. When both cameras finish a
-list in the same cycle, camera 0's is taken first. When a camera finishes a list
-while holding two, its oldest is dropped and counted in UNPAIRED of that camera. When both
-cameras hold a list, the oldest of each are compared. With ``dt = wrap(s0 - s1, 16)``, the
-difference of their start-of-line times:
+Each camera holds up to two finished lists, oldest first. A list is finished a fixed
+number of cycles after its line's last beat is accepted, the same on both cameras and
+whatever the gaps in the line. When both cameras finish a list in the same cycle, camera
+0's is taken first. When a camera finishes a list while holding two, its oldest is dropped
+and counted in UNPAIRED of that camera. When both cameras hold a list, the oldest of each
+are compared. With ``dt = wrap(s0 - s1, 16)``, the difference of their start-of-line times:
 
 * if ``|dt| <= 1024`` the two form a line pair;
 * otherwise the list with the earlier time (camera 0 if ``dt < 0``, else camera 1) is
@@ -117,11 +118,12 @@ room for it::
 
     512 - words_in_queue - N * lines_in_flight >= N
 
-where ``lines_in_flight`` counts the admitted line pairs whose last word has not yet been
-written into the queue. Otherwise the pair is dropped whole and counted in QUEUE_DROP.
-Either way both lists leave the selector. Because a line pair never produces more than N
-words, the queue never overflows and a line is never cut. An admitted pair is counted in
-LINES.
+where ``words_in_queue`` counts every word written into the queue and not yet taken at the
+port, the word on ``pts_tdata`` included, and ``lines_in_flight`` counts the admitted line
+pairs whose last word has not yet been written into the queue. Otherwise the pair is
+dropped whole and counted in QUEUE_DROP. Either way both lists leave the selector. Because
+a line pair never produces more than N words, the queue never overflows and a line is
+never cut. An admitted pair is counted in LINES.
 
 Matcher
 ~~~~~~~
@@ -151,6 +153,13 @@ tracked keeps its track number and creates no second track near the start dispar
 
 The pair (i, j) is allowed when ``s > 0``, ``dist <= reach[L]``, and in pass 1 neither
 candidate i of camera 0 nor candidate j of camera 1 is used.
+
+Without tracks, crossed wires pair correctly only if each layer's reach is less than half
+the distance between the two start disparities. When camera 0 sees the messenger a
+distance e to the left of the contact wire and camera 1 sees it e to the right, the two
+false pairs lie at disparities dc - e and dm + e, where dc and dm are the true contact and
+messenger disparities. When both lie within the contact reach, the contact pass takes them
+instead of the true pair.
 
 Alignment. D and L are defined for 0 <= i <= n0 and 0 <= j <= n1. D(i, 0) = D(0, j) = 0 and
 L(i, 0) = L(0, j) = none. For i, j >= 1::
@@ -417,8 +426,8 @@ not yet                                                    not made, the request
 ========================================================== ===================================
 
 A made write has its own row, data and mask. The reset itself sets no macro enable, so
-every other word of the calibration, threshold and history tables keeps its content, and
-the APB access ends with ``pslverr`` in every case (doc/interface.rst, section Resets).
+every other word of the calibration, threshold and history tables keeps its content. The
+APB response to the access is given in doc/interface.rst, section Requests that meet.
 
 The RTL's SRAM models are behavioural and take the enable at the clock edge. At gate level
 the rule rests on the reset's assertion path: from the clock pin of the synchronizer's
