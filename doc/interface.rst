@@ -70,8 +70,8 @@ beat without ``tuser`` outside a line, with or without ``tlast`` discarded, not 
 ================================================================ =============================================
 
 Each camera numbers its well-framed lines from 0 after a core reset, modulo 4,096. The
-start-of-line time of a line is the value of a free-running 16-bit cycle counter in the
-cycle of its beat 0.
+start-of-line time of a line is the cycle in which its beat 0 is accepted. Lines are
+compared by these times in whole cycles, whatever the pause between them.
 
 Point stream
 ------------

@@ -107,11 +107,25 @@ number of cycles after its line's last beat is accepted, the same on both camera
 whatever the gaps in the line. When both cameras finish a list in the same cycle, camera
 0's is taken first. When a camera finishes a list while holding two, its oldest is dropped
 and counted in UNPAIRED of that camera. When both cameras hold a list, the oldest of each
-are compared. With ``dt = wrap(s0 - s1, 16)``, the difference of their start-of-line times:
+are compared. With ``dt = s0 - s1``, the difference of the two lines' start-of-line times
+in whole cycles, with no wrap whatever the pause between the lines:
 
 * if ``|dt| <= 1024`` the two form a line pair;
 * otherwise the list with the earlier time (camera 0 if ``dt < 0``, else camera 1) is
   dropped and counted in UNPAIRED of its camera.
+
+The selector keeps no time stamps, so the length of a pause can't affect it. It counts the
+age of each camera's line in progress up to 1,025 cycles. A line that starts is given the
+number of the other camera's lines, in progress, finishing or held, that started more than
+1,024 cycles before it, which is all of them but a line in progress younger than that. The
+number falls by one when the other camera's oldest list leaves, and when the other camera's
+line in progress is lost while all its lines are counted. Of the two oldest lists, one with
+a nonzero number started more than 1,024 cycles after the other, which is dropped. Two
+oldest lists with a zero number each form a line pair. When both cameras finish a list in
+the same cycle while camera 1 holds two, camera 1's list joins one cycle later, after camera
+0's has been compared. The selector decides once a cycle, so a line pair formed after drops
+is admitted one cycle later for each dropped list, and one more when camera 1's list joined
+late.
 
 A line pair waits until the matcher is free. It is then admitted if the output queue has
 room for it::
