@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cgp_line_rx.sv b/rtl/cgp_line_rx.sv
---- a/rtl/cgp_line_rx.sv	2026-12-23 18:47:13.832735180 +0000
-+++ b/rtl/cgp_line_rx.sv	2026-12-23 18:58:22.120085676 +0000
+--- a/rtl/cgp_line_rx.sv
++++ b/rtl/cgp_line_rx.sv
 @@ -1,6 +1,7 @@
  module cgp_line_rx (
    input  logic        clk,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/cgp_line_rx.sv b/rtl/cgp_line_rx.sv
  
    // tdata[15:10] and [31:26] are padding
    /* verilator lint_off UNUSEDSIGNAL */
-@@ -36,9 +37,9 @@
+@@ -33,9 +34,9 @@
    logic bad_end;
    logic old_line_lost;
  
@@ -23,8 +23,8 @@ diff -ruN a/rtl/cgp_line_rx.sv b/rtl/cgp_line_rx.sv
    // framing
    assign in_line_beat  = tvalid && !tuser && in_line;
 diff -ruN a/rtl/cgp_matcher.sv b/rtl/cgp_matcher.sv
---- a/rtl/cgp_matcher.sv	2026-12-23 18:47:13.833053686 +0000
-+++ b/rtl/cgp_matcher.sv	2026-12-23 19:11:38.965297478 +0000
+--- a/rtl/cgp_matcher.sv
++++ b/rtl/cgp_matcher.sv
 @@ -3,6 +3,8 @@
  (
    input  logic                     clk,
@@ -98,8 +98,8 @@ diff -ruN a/rtl/cgp_matcher.sv b/rtl/cgp_matcher.sv
        .score_track           (score_track[i/F]),
        .score_new             (score_new[i/F]),
 diff -ruN a/rtl/cgp_matcher_row.sv b/rtl/cgp_matcher_row.sv
---- a/rtl/cgp_matcher_row.sv	2026-12-23 18:47:13.832776568 +0000
-+++ b/rtl/cgp_matcher_row.sv	2026-12-23 19:25:02.574475261 +0000
+--- a/rtl/cgp_matcher_row.sv
++++ b/rtl/cgp_matcher_row.sv
 @@ -11,8 +11,7 @@
  
    input  logic                  score_valid,
@@ -133,8 +133,8 @@ diff -ruN a/rtl/cgp_matcher_row.sv b/rtl/cgp_matcher_row.sv
      allowed = score_near && score > 0 && !row_used && !column_used[column];
      take = allowed && diagonal >= up && diagonal >= left;
 diff -ruN a/rtl/cgp_matcher_score.sv b/rtl/cgp_matcher_score.sv
---- a/rtl/cgp_matcher_score.sv	2026-12-23 18:47:13.833572157 +0000
-+++ b/rtl/cgp_matcher_score.sv	2026-12-23 19:29:35.547943982 +0000
+--- a/rtl/cgp_matcher_score.sv
++++ b/rtl/cgp_matcher_score.sv
 @@ -29,8 +29,7 @@
  
    output logic [ROWS-1:0]    score_valid,
@@ -208,8 +208,8 @@ diff -ruN a/rtl/cgp_matcher_score.sv b/rtl/cgp_matcher_score.sv
    end
  
 diff -ruN a/rtl/cgp_out_queue.sv b/rtl/cgp_out_queue.sv
---- a/rtl/cgp_out_queue.sv	2026-12-23 18:47:13.832861637 +0000
-+++ b/rtl/cgp_out_queue.sv	2026-12-23 18:49:52.206367797 +0000
+--- a/rtl/cgp_out_queue.sv
++++ b/rtl/cgp_out_queue.sv
 @@ -1,6 +1,7 @@
  module cgp_out_queue (
    input  logic        clk,
@@ -268,8 +268,8 @@ diff -ruN a/rtl/cgp_out_queue.sv b/rtl/cgp_out_queue.sv
      end
    end
 diff -ruN a/rtl/cgp_pair_select.sv b/rtl/cgp_pair_select.sv
---- a/rtl/cgp_pair_select.sv	2026-12-23 18:47:13.833619416 +0000
-+++ b/rtl/cgp_pair_select.sv	2026-12-23 19:05:14.418709351 +0000
+--- a/rtl/cgp_pair_select.sv
++++ b/rtl/cgp_pair_select.sv
 @@ -3,6 +3,7 @@
  (
    input  logic                     clk,
@@ -277,8 +277,8 @@ diff -ruN a/rtl/cgp_pair_select.sv b/rtl/cgp_pair_select.sv
 +  input  logic [1:0]               camera_rst_n,
    input  logic                     scan_en,
  
-   input  logic                     list_done0,
-@@ -137,16 +138,16 @@
+   input  logic                     line_first0,
+@@ -255,16 +256,16 @@
        .gated_clk (newest_clk[c])
      );
  
@@ -300,8 +300,8 @@ diff -ruN a/rtl/cgp_pair_select.sv b/rtl/cgp_pair_select.sv
        end else begin
          second_entry <= arriving[c];
 diff -ruN a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
---- a/rtl/cgp_peak_detect.sv	2026-12-23 18:47:13.833668127 +0000
-+++ b/rtl/cgp_peak_detect.sv	2026-12-23 18:58:22.113419954 +0000
+--- a/rtl/cgp_peak_detect.sv
++++ b/rtl/cgp_peak_detect.sv
 @@ -3,6 +3,7 @@
  (
    input  logic                       clk,
@@ -310,7 +310,7 @@ diff -ruN a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
    input  logic                       scan_en,
  
    input  logic                       response_valid,
-@@ -791,8 +792,8 @@
+@@ -788,8 +789,8 @@
      .gated_clk (list_clk)
    );
  
@@ -321,7 +321,7 @@ diff -ruN a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        entry_count <= '0;
        for (int i = 0; i < N; i++) begin
          entry_position[i]  <= '0;
-@@ -852,8 +853,8 @@
+@@ -847,8 +848,8 @@
      .gated_clk (done_clk)
    );
  
@@ -333,8 +333,8 @@ diff -ruN a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        list_positions  <= '0;
        list_amplitudes <= '0;
 diff -ruN a/rtl/cgp_roll_kalman.sv b/rtl/cgp_roll_kalman.sv
---- a/rtl/cgp_roll_kalman.sv	2026-12-23 18:47:13.833001549 +0000
-+++ b/rtl/cgp_roll_kalman.sv	2026-12-23 19:04:39.547747381 +0000
+--- a/rtl/cgp_roll_kalman.sv
++++ b/rtl/cgp_roll_kalman.sv
 @@ -47,7 +47,11 @@
    logic gated_clk;
    logic accept;
@@ -409,8 +409,8 @@ diff -ruN a/rtl/cgp_roll_kalman.sv b/rtl/cgp_roll_kalman.sv
          end
  
 diff -ruN a/rtl/cgp_triangulate.sv b/rtl/cgp_triangulate.sv
---- a/rtl/cgp_triangulate.sv	2026-12-23 18:47:13.833446562 +0000
-+++ b/rtl/cgp_triangulate.sv	2026-12-23 18:58:22.119138332 +0000
+--- a/rtl/cgp_triangulate.sv
++++ b/rtl/cgp_triangulate.sv
 @@ -1,6 +1,8 @@
  module cgp_triangulate (
    input  logic        clk,
@@ -471,9 +471,9 @@ diff -ruN a/rtl/cgp_triangulate.sv b/rtl/cgp_triangulate.sv
          end else begin
            quotient <= {g_divide[i - 1].quotient, first_step[16], second_step[16]};
 diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
---- a/rtl/pantin_cgp.sv	2026-12-23 18:47:13.833512906 +0000
-+++ b/rtl/pantin_cgp.sv	2026-12-23 19:14:17.392792441 +0000
-@@ -57,6 +57,164 @@
+--- a/rtl/pantin_cgp.sv
++++ b/rtl/pantin_cgp.sv
+@@ -57,6 +57,159 @@
      .sync_rst_n  (core_rst_n)
    );
  
@@ -481,7 +481,6 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +  // each unit, and each part of about 1,000 flops in the large ones, is reset from a copy of
 +  // its own, so core_rst_n drives only these flops. the copies are released together one
 +  // cycle after core_rst_n, and test mode bypasses them as it does the synchronizer.
-+  logic counter_reset_copy;
 +  logic rx0_reset_copy;
 +  logic rx0_ready_reset_copy;
 +  logic rx1_reset_copy;
@@ -513,7 +512,6 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
-+      counter_reset_copy <= 1'b0;
 +      rx0_reset_copy <= 1'b0;
 +      rx0_ready_reset_copy <= 1'b0;
 +      rx1_reset_copy <= 1'b0;
@@ -543,7 +541,6 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +      bridge_reset_copy <= 1'b0;
 +      regs_reset_copy <= 1'b0;
 +    end else begin
-+      counter_reset_copy <= 1'b1;
 +      rx0_reset_copy <= 1'b1;
 +      rx0_ready_reset_copy <= 1'b1;
 +      rx1_reset_copy <= 1'b1;
@@ -575,7 +572,6 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +    end
 +  end
 +
-+  logic counter_rst_n;
 +  logic rx0_rst_n;
 +  logic rx0_ready_rst_n;
 +  logic rx1_rst_n;
@@ -605,7 +601,6 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +  logic bridge_rst_n;
 +  logic regs_rst_n;
 +
-+  assign counter_rst_n            = test_mode ? core_rst_n : counter_reset_copy;
 +  assign rx0_rst_n                = test_mode ? core_rst_n : rx0_reset_copy;
 +  assign rx0_ready_rst_n          = test_mode ? core_rst_n : rx0_ready_reset_copy;
 +  assign rx1_rst_n                = test_mode ? core_rst_n : rx1_reset_copy;
@@ -638,18 +633,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
    cgp_reset_sync u_apb_reset (
      .clk         (pclk),
      .async_rst_n (presetn),
-@@ -67,8 +225,8 @@
-   // cycle counter
-   logic [15:0] cycle_count;
- 
--  always_ff @(posedge clk or negedge core_rst_n) begin
--    if (!core_rst_n) begin
-+  always_ff @(posedge clk or negedge counter_rst_n) begin
-+    if (!counter_rst_n) begin
-       cycle_count <= '0;
-     end else begin
-       cycle_count <= cycle_count + 16'd1;
-@@ -235,7 +393,8 @@
+@@ -222,7 +375,8 @@
  
    cgp_line_rx u_line_rx0 (
      .clk          (clk),
@@ -659,7 +643,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .tdata        (cam0_tdata),
      .tvalid       (cam0_tvalid),
      .tuser        (cam0_tuser),
-@@ -255,7 +414,7 @@
+@@ -240,7 +394,7 @@
  
    cgp_ridge_filter u_ridge0 (
      .clk                 (clk),
@@ -668,7 +652,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .beat_valid          (beat_valid0),
      .beat_first          (beat_first0),
      .beat_end            (beat_end0),
-@@ -278,7 +437,8 @@
+@@ -263,7 +417,8 @@
  
    cgp_peak_detect u_peak0 (
      .clk               (clk),
@@ -678,7 +662,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en           (scan_en),
      .response_valid    (response_valid0),
      .response_index    (response_index0),
-@@ -314,7 +474,7 @@
+@@ -297,7 +452,7 @@
  
    cgp_history u_history0 (
      .clk             (clk),
@@ -687,7 +671,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .list_done       (list_done0),
      .list_count      (list_count0),
      .list_positions  (list_positions0),
-@@ -364,7 +524,8 @@
+@@ -345,7 +500,8 @@
  
    cgp_line_rx u_line_rx1 (
      .clk          (clk),
@@ -697,7 +681,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .tdata        (cam1_tdata),
      .tvalid       (cam1_tvalid),
      .tuser        (cam1_tuser),
-@@ -384,7 +545,7 @@
+@@ -363,7 +519,7 @@
  
    cgp_ridge_filter u_ridge1 (
      .clk                 (clk),
@@ -706,7 +690,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .beat_valid          (beat_valid1),
      .beat_first          (beat_first1),
      .beat_end            (beat_end1),
-@@ -407,7 +568,8 @@
+@@ -386,7 +542,8 @@
  
    cgp_peak_detect u_peak1 (
      .clk               (clk),
@@ -716,7 +700,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en           (scan_en),
      .response_valid    (response_valid1),
      .response_index    (response_index1),
-@@ -443,7 +605,7 @@
+@@ -420,7 +577,7 @@
  
    cgp_history u_history1 (
      .clk             (clk),
@@ -725,7 +709,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .list_done       (list_done1),
      .list_count      (list_count1),
      .list_positions  (list_positions1),
-@@ -501,7 +663,8 @@
+@@ -478,7 +635,8 @@
  
    cgp_pair_select u_pair_select (
      .clk              (clk),
@@ -733,9 +717,9 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 +    .rst_n            (pair_rst_n),
 +    .camera_rst_n     ({pair_camera1_rst_n, pair_camera0_rst_n}),
      .scan_en          (scan_en),
-     .list_done0       (list_done0),
-     .list_count0      (list_count0),
-@@ -538,7 +701,9 @@
+     .line_first0      (beat_first0),
+     .line_end0        (beat_end0),
+@@ -519,7 +677,9 @@
  
    cgp_matcher u_matcher (
      .clk                (clk),
@@ -746,7 +730,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en            (scan_en),
      .pair_valid         (pair_valid),
      .pair_line          (pair_line),
-@@ -603,7 +768,7 @@
+@@ -584,7 +744,7 @@
  
    cgp_track_table u_track_table (
      .clk                (clk),
@@ -755,7 +739,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en            (scan_en),
      .snapshot_request   (snapshot_request),
      .snapshot_valid     (snapshot_valid),
-@@ -627,7 +792,9 @@
+@@ -608,7 +768,9 @@
  
    cgp_triangulate u_triangulate (
      .clk                 (clk),
@@ -766,7 +750,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en             (scan_en),
      .result_valid        (result_valid),
      .result_ready        (result_ready),
-@@ -690,7 +857,7 @@
+@@ -671,7 +833,7 @@
  
    cgp_rotate u_rotate (
      .clk           (clk),
@@ -775,7 +759,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en       (scan_en),
      .point_valid   (point_valid),
      .point_height  (point_height),
-@@ -714,7 +881,7 @@
+@@ -695,7 +857,7 @@
  
    cgp_roll_kalman u_roll_kalman (
      .clk        (clk),
@@ -784,7 +768,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .scan_en    (scan_en),
      .imu_data   (imu_data),
      .imu_valid  (imu_valid),
-@@ -732,7 +899,8 @@
+@@ -713,7 +875,8 @@
  
    cgp_out_queue u_out_queue (
      .clk            (clk),
@@ -794,7 +778,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .word_valid     (word_valid),
      .word           (word),
      .mem_enable     (outq_enable),
-@@ -770,7 +938,7 @@
+@@ -751,7 +914,7 @@
      .pready          (pready),
      .pslverr         (pslverr),
      .clk             (clk),
@@ -803,7 +787,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .test_mode       (test_mode),
      .core_request    (core_request),
      .core_write      (core_write),
-@@ -783,7 +951,7 @@
+@@ -764,7 +927,7 @@
  
    cgp_regs u_regs (
      .clk                  (clk),

@@ -1,6 +1,6 @@
-diff -ru a/rtl/cgp_apb_bridge.sv b/rtl/cgp_apb_bridge.sv
---- a/rtl/cgp_apb_bridge.sv	2026-12-24 15:01:37.929474753 +0000
-+++ b/rtl/cgp_apb_bridge.sv	2026-12-24 15:02:13.397701085 +0000
+diff -ruN a/rtl/cgp_apb_bridge.sv b/rtl/cgp_apb_bridge.sv
+--- a/rtl/cgp_apb_bridge.sv
++++ b/rtl/cgp_apb_bridge.sv
 @@ -19,6 +19,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic        test_mode,
@@ -100,9 +100,9 @@ diff -ru a/rtl/cgp_apb_bridge.sv b/rtl/cgp_apb_bridge.sv
    end
  
  endmodule
-diff -ru a/rtl/cgp_history.sv b/rtl/cgp_history.sv
---- a/rtl/cgp_history.sv	2026-12-24 15:01:37.929782088 +0000
-+++ b/rtl/cgp_history.sv	2026-12-24 15:01:51.135921486 +0000
+diff -ruN a/rtl/cgp_history.sv b/rtl/cgp_history.sv
+--- a/rtl/cgp_history.sv
++++ b/rtl/cgp_history.sv
 @@ -3,6 +3,7 @@
  (
    input  logic                     clk,
@@ -177,9 +177,9 @@ diff -ru a/rtl/cgp_history.sv b/rtl/cgp_history.sv
    end
  
  endmodule
-diff -ru a/rtl/cgp_out_queue.sv b/rtl/cgp_out_queue.sv
---- a/rtl/cgp_out_queue.sv	2026-12-24 15:01:37.930747755 +0000
-+++ b/rtl/cgp_out_queue.sv	2026-12-24 15:01:41.622612847 +0000
+diff -ruN a/rtl/cgp_out_queue.sv b/rtl/cgp_out_queue.sv
+--- a/rtl/cgp_out_queue.sv
++++ b/rtl/cgp_out_queue.sv
 @@ -72,10 +72,38 @@
      end
    end
@@ -243,10 +243,10 @@ diff -ru a/rtl/cgp_out_queue.sv b/rtl/cgp_out_queue.sv
    end
  
    assign pts_tlast = pts_tdata[63];
-diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
---- a/rtl/cgp_peak_detect.sv	2026-12-24 15:01:37.930812897 +0000
-+++ b/rtl/cgp_peak_detect.sv	2026-12-24 15:02:51.814462344 +0000
-@@ -441,6 +441,35 @@
+diff -ruN a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
+--- a/rtl/cgp_peak_detect.sv
++++ b/rtl/cgp_peak_detect.sv
+@@ -438,6 +438,35 @@
      end
    end
  
@@ -282,7 +282,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
    // right side of the slot under test, then the width one cycle later
    logic [36:0] right_search;
    logic [8:0]  test_left;
-@@ -463,7 +492,7 @@
+@@ -460,7 +489,7 @@
    assign left_reach  = test_left[7] ? 4'd8 : 4'(test_left[6:4]) + 4'd1;
    assign right_reach = right_search[35] ? 4'd8 : 4'(right_search[34:32]) + 4'd1;
  
@@ -291,7 +291,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
      if (!rst_n) begin
        no_width_a      <= 1'b0;
        wide_a          <= 1'b0;
-@@ -485,7 +514,7 @@
+@@ -482,7 +511,7 @@
    assign width_sum = {5'(left_step_a) + 5'(right_search_a[34:32]) + 5'd2, 4'd0}
                     - 9'(left_fraction_a) - 9'(fraction(right_search_a[31:16], right_search_a[15:0]));
  
@@ -300,7 +300,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
      if (!rst_n) begin
        width_b <= '0;
      end else begin
-@@ -528,18 +557,46 @@
+@@ -525,18 +554,46 @@
      end
    end
  
@@ -350,7 +350,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
      read_capture <= mem_read_data;
    end
  
-@@ -557,7 +614,16 @@
+@@ -554,7 +611,16 @@
      end
    end
  
@@ -368,7 +368,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
      if (!rst_n) begin
        threshold_current <= '0;
        threshold_next    <= '0;
-@@ -574,12 +640,16 @@
+@@ -571,12 +637,16 @@
    end
  
    // table access
@@ -386,7 +386,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        if (table_issue) begin
          table_busy <= 1'b1;
        end else if (tab_done) begin
-@@ -588,10 +658,15 @@
+@@ -585,10 +655,15 @@
      end
    end
  
@@ -406,7 +406,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
    end
  
    // response history, emptied at a line start because a dropped line leaves no end slot
-@@ -622,17 +697,23 @@
+@@ -619,17 +694,23 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -436,7 +436,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        if (peak_even) begin
          left_a   <= last_odd;
          centre_a <= last_even;
-@@ -650,8 +731,16 @@
+@@ -647,8 +728,16 @@
    // stage b: curvature D = 2b - a - c and slope M = c - a, kept as magnitude and sign
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -455,7 +455,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        curvature_b    <= '0;
        slope_b        <= '0;
        negative_b     <= 1'b0;
-@@ -659,8 +748,6 @@
+@@ -656,8 +745,6 @@
        pixel_before_b <= '0;
        amplitude_b    <= '0;
      end else begin
@@ -464,7 +464,7 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        curvature_b    <= 17'(18'(centre_a) + 18'(centre_a) - 18'(left_a) - 18'(right_a));
        negative_b     <= left_a > right_a;
        slope_b        <= (left_a > right_a) ? 17'(18'(left_a) - 18'(right_a))
-@@ -686,14 +773,20 @@
+@@ -683,14 +770,20 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -489,9 +489,9 @@ diff -ru a/rtl/cgp_peak_detect.sv b/rtl/cgp_peak_detect.sv
        amplitude_c <= amplitude_b;
        width_c     <= width_b;
        if (negative_b && quotient != 4'd0) begin
-diff -ru a/rtl/cgp_regs.sv b/rtl/cgp_regs.sv
---- a/rtl/cgp_regs.sv	2026-12-24 15:01:37.932415076 +0000
-+++ b/rtl/cgp_regs.sv	2026-12-24 15:02:00.921878444 +0000
+diff -ruN a/rtl/cgp_regs.sv b/rtl/cgp_regs.sv
+--- a/rtl/cgp_regs.sv
++++ b/rtl/cgp_regs.sv
 @@ -152,12 +152,19 @@
    assign start = core_request && !decoding && !table_busy && !core_done;
  
@@ -544,10 +544,10 @@ diff -ru a/rtl/cgp_regs.sv b/rtl/cgp_regs.sv
        core_read_data <= access_write ? '0 : table_data;
      end
    end
-diff -ru a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
---- a/rtl/pantin_cgp.sv	2026-12-24 15:01:37.932180617 +0000
-+++ b/rtl/pantin_cgp.sv	2026-12-24 15:02:13.400299939 +0000
-@@ -475,6 +475,7 @@
+diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
+--- a/rtl/pantin_cgp.sv
++++ b/rtl/pantin_cgp.sv
+@@ -453,6 +453,7 @@
    cgp_history u_history0 (
      .clk             (clk),
      .rst_n           (history0_rst_n),
@@ -555,7 +555,7 @@ diff -ru a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .list_done       (list_done0),
      .list_count      (list_count0),
      .list_positions  (list_positions0),
-@@ -606,6 +607,7 @@
+@@ -578,6 +579,7 @@
    cgp_history u_history1 (
      .clk             (clk),
      .rst_n           (history1_rst_n),
@@ -563,7 +563,7 @@ diff -ru a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .list_done       (list_done1),
      .list_count      (list_count1),
      .list_positions  (list_positions1),
-@@ -939,6 +941,7 @@
+@@ -915,6 +917,7 @@
      .pslverr         (pslverr),
      .clk             (clk),
      .rst_n           (bridge_rst_n),

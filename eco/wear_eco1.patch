@@ -108,7 +108,7 @@ diff -ruN a/rtl/cgp_triangulate.sv b/rtl/cgp_triangulate.sv
 diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
 --- a/rtl/pantin_cgp.sv
 +++ b/rtl/pantin_cgp.sv
-@@ -497,6 +497,7 @@
+@@ -474,6 +474,7 @@
    logic [3:0]               result_quality;
    logic                     result_last;
    logic                     result_marker;
@@ -116,7 +116,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
  
    cgp_pair_select u_pair_select (
      .clk              (clk),
-@@ -575,7 +576,8 @@
+@@ -556,7 +557,8 @@
      .result_new         (result_new),
      .result_quality     (result_quality),
      .result_last        (result_last),
@@ -126,7 +126,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
    );
  
    // tracks, triangulation and rotation
-@@ -594,6 +596,7 @@
+@@ -575,6 +577,7 @@
    logic [3:0]               point_quality;
    logic                     point_last;
    logic                     point_marker;
@@ -134,7 +134,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
    logic [9:0]               point_wear;
    logic                     word_valid;
    logic [63:0]              word;
-@@ -638,6 +641,7 @@
+@@ -619,6 +622,7 @@
      .result_quality      (result_quality),
      .result_last         (result_last),
      .result_marker       (result_marker),
@@ -142,7 +142,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .cal0_mem_enable     (cal0_enable),
      .cal0_mem_write      (cal0_write),
      .cal0_mem_address    (cal0_address),
-@@ -674,6 +678,7 @@
+@@ -655,6 +659,7 @@
      .point_quality       (point_quality),
      .point_last          (point_last),
      .point_marker        (point_marker),
@@ -150,7 +150,7 @@ diff -ruN a/rtl/pantin_cgp.sv b/rtl/pantin_cgp.sv
      .point_wear          (point_wear),
      .update_valid        (update_valid),
      .update_new          (update_new),
-@@ -696,6 +701,7 @@
+@@ -677,6 +682,7 @@
      .point_quality (point_quality),
      .point_last    (point_last),
      .point_marker  (point_marker),

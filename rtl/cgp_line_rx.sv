@@ -11,15 +11,12 @@ module cgp_line_rx (
   input  logic        tlast,
   output logic        tready,
 
-  input  logic [15:0] cycle_count,
-
   output logic        beat_valid,
   output logic        beat_first,
   output logic        beat_end,
   output logic        beat_abort,
   output logic [9:0]  pixel_even,
   output logic [9:0]  pixel_odd,
-  output logic [15:0] start_time,
   output logic [11:0] line_number,
   output logic [15:0] frame_errors
 );
@@ -84,14 +81,6 @@ module cgp_line_rx (
     end else if (tvalid) begin
       pixel_even <= tdata[9:0];
       pixel_odd  <= tdata[25:16];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_time <= '0;
-    end else if (tvalid && tuser) begin
-      start_time <= cycle_count;
     end
   end
 

@@ -14,7 +14,6 @@ module cgp_peak_detect
   input  logic                       response_first,
   input  logic                       response_end,
   input  logic                       response_abort,
-  input  logic [15:0]                start_time,
   input  logic [11:0]                line_number,
 
   output logic                       mem_enable,
@@ -38,7 +37,6 @@ module cgp_peak_detect
   output logic [COUNT_BITS-1:0]      list_count,
   output logic [CANDIDATES*16-1:0]   list_positions,
   output logic [CANDIDATES*16-1:0]   list_amplitudes,
-  output logic [15:0]                list_start_time,
   output logic [11:0]                list_line
 );
 
@@ -116,7 +114,6 @@ module cgp_peak_detect
   logic [COUNT_BITS-1:0] next_count;
 
   logic               line_open;
-  logic [15:0]        open_start_time;
   logic [11:0]        open_line_number;
 
   logic               list_clk;
@@ -440,14 +437,12 @@ module cgp_peak_detect
     if (!rst_n) begin
       token_d          <= '0;
       line_open        <= 1'b0;
-      open_start_time  <= '0;
       open_line_number <= '0;
       list_done        <= 1'b0;
     end else begin
       token_d   <= token_c;
       list_done <= finish;
       if (token_d.first) begin
-        open_start_time  <= start_time;
         open_line_number <= line_number;
       end
       if (token_d.discard) begin
@@ -472,11 +467,9 @@ module cgp_peak_detect
       list_count      <= '0;
       list_positions  <= '0;
       list_amplitudes <= '0;
-      list_start_time <= '0;
       list_line       <= '0;
     end else begin
       list_count      <= entry_count;
-      list_start_time <= open_start_time;
       list_line       <= open_line_number;
       for (int i = 0; i < N; i++) begin
         list_positions[16*i +: 16]  <= entry_position[i];

@@ -64,17 +64,6 @@ module pantin_cgp (
     .sync_rst_n  (apb_rst_n)
   );
 
-  // cycle counter
-  logic [15:0] cycle_count;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cycle_count <= '0;
-    end else begin
-      cycle_count <= cycle_count + 16'd1;
-    end
-  end
-
   assign scan_out = '0;
 
   // configuration and status
@@ -211,7 +200,6 @@ module pantin_cgp (
   logic                     beat_abort0;
   logic [9:0]               pixel_even0;
   logic [9:0]               pixel_odd0;
-  logic [15:0]              start_time0;
   logic [11:0]              line_number0;
   logic                     response_valid0;
   logic [10:0]              response_index0;
@@ -226,7 +214,6 @@ module pantin_cgp (
   logic [COUNT_BITS-1:0]    list_count0;
   logic [CANDIDATES*16-1:0] list_positions0;
   logic [CANDIDATES*16-1:0] list_amplitudes0;
-  logic [15:0]              list_start_time0;
   logic [11:0]              list_line0;
 
   cgp_line_rx u_line_rx0 (
@@ -237,14 +224,12 @@ module pantin_cgp (
     .tuser        (cam0_tuser),
     .tlast        (cam0_tlast),
     .tready       (cam0_tready),
-    .cycle_count  (cycle_count),
     .beat_valid   (beat_valid0),
     .beat_first   (beat_first0),
     .beat_end     (beat_end0),
     .beat_abort   (beat_abort0),
     .pixel_even   (pixel_even0),
     .pixel_odd    (pixel_odd0),
-    .start_time   (start_time0),
     .line_number  (line_number0),
     .frame_errors (frame_errors0)
   );
@@ -285,7 +270,6 @@ module pantin_cgp (
     .response_first    (response_first0),
     .response_end      (response_end0),
     .response_abort    (response_abort0),
-    .start_time        (start_time0),
     .line_number       (line_number0),
     .mem_enable        (thr0_enable),
     .mem_write         (thr0_write),
@@ -303,7 +287,6 @@ module pantin_cgp (
     .list_count        (list_count0),
     .list_positions    (list_positions0),
     .list_amplitudes   (list_amplitudes0),
-    .list_start_time   (list_start_time0),
     .list_line         (list_line0)
   );
 
@@ -338,7 +321,6 @@ module pantin_cgp (
   logic                     beat_abort1;
   logic [9:0]               pixel_even1;
   logic [9:0]               pixel_odd1;
-  logic [15:0]              start_time1;
   logic [11:0]              line_number1;
   logic                     response_valid1;
   logic [10:0]              response_index1;
@@ -353,7 +335,6 @@ module pantin_cgp (
   logic [COUNT_BITS-1:0]    list_count1;
   logic [CANDIDATES*16-1:0] list_positions1;
   logic [CANDIDATES*16-1:0] list_amplitudes1;
-  logic [15:0]              list_start_time1;
   logic [11:0]              list_line1;
 
   cgp_line_rx u_line_rx1 (
@@ -364,14 +345,12 @@ module pantin_cgp (
     .tuser        (cam1_tuser),
     .tlast        (cam1_tlast),
     .tready       (cam1_tready),
-    .cycle_count  (cycle_count),
     .beat_valid   (beat_valid1),
     .beat_first   (beat_first1),
     .beat_end     (beat_end1),
     .beat_abort   (beat_abort1),
     .pixel_even   (pixel_even1),
     .pixel_odd    (pixel_odd1),
-    .start_time   (start_time1),
     .line_number  (line_number1),
     .frame_errors (frame_errors1)
   );
@@ -412,7 +391,6 @@ module pantin_cgp (
     .response_first    (response_first1),
     .response_end      (response_end1),
     .response_abort    (response_abort1),
-    .start_time        (start_time1),
     .line_number       (line_number1),
     .mem_enable        (thr1_enable),
     .mem_write         (thr1_write),
@@ -430,7 +408,6 @@ module pantin_cgp (
     .list_count        (list_count1),
     .list_positions    (list_positions1),
     .list_amplitudes   (list_amplitudes1),
-    .list_start_time   (list_start_time1),
     .list_line         (list_line1)
   );
 
@@ -491,17 +468,21 @@ module pantin_cgp (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .line_first0      (beat_first0),
+    .line_end0        (beat_end0),
+    .line_abort0      (beat_abort0),
+    .line_first1      (beat_first1),
+    .line_end1        (beat_end1),
+    .line_abort1      (beat_abort1),
     .list_done0       (list_done0),
     .list_count0      (list_count0),
     .list_positions0  (list_positions0),
     .list_amplitudes0 (list_amplitudes0),
-    .list_start_time0 (list_start_time0),
     .list_line0       (list_line0),
     .list_done1       (list_done1),
     .list_count1      (list_count1),
     .list_positions1  (list_positions1),
     .list_amplitudes1 (list_amplitudes1),
-    .list_start_time1 (list_start_time1),
     .list_line1       (list_line1),
     .matcher_free     (matcher_idle && triangulate_idle),
     .queue_room       (queue_room),
