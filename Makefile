@@ -268,9 +268,12 @@ model-test:
 
 cases:
 	$(PYTHON) tb/gen_cases.py
+	$(PYTHON) tb/pair_cases.py
 
+# tb/run.sh runs the eight runs of tb/gen_cases.py unless others are named
+BENCH_RUNS := workload latency resets pairing geometry sets queue registers held_pause
 bench:
-	sh tb/run.sh
+	sh tb/run.sh $(BENCH_RUNS)
 
 # sign-off's function group on the RTL: lock, design, bench runs, coverage and mutants
 function:
@@ -280,6 +283,7 @@ function:
 wear-ci: wear-src $(WEAR_NETLIST)
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
 	signoff run $(WEAR_CONFIG) --early $(WEAR_NETLIST)
+	$(MAKE) wear-bench
 
 # what CI runs on every landing
 ci: model-test check-floorplan-test revision-checks-test spare-checks-test setup-gap-test function ci-flow cells xprop wear-ci eco1-ci \

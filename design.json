@@ -70,7 +70,8 @@
       "+test=geometry",
       "+test=sets",
       "+test=queue",
-      "+test=registers"
+      "+test=registers",
+      "+test=held_pause"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,7 @@ G140_PATCHES  := wear wear_test wear_eco1 wear_eco1_test grade_140 grade_140_pow
 G140_CASES    := eco/wear_cases.py eco/wear_eco1_cases.py eco/track_reach_cases.py eco/imu_cases.py \
                  eco/messenger_straddle_cases.py eco/table_reset_cases.py
 G140_RUNS     := workload latency resets pairing geometry sets queue registers wear wear_limit wear_widths \
-                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset
+                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset held_pause
 
 .PHONY: g140-src g140-synth g140-cells g140-utilization g140-floorplan g140-place g140-cts g140-route \
         g140-finish g140-bench g140-function g140-early g140-match g140-signoff g140-picture g140-ci g140-sram-paths \
@@ -34,7 +34,7 @@ G140_RUNS     := workload latency resets pairing geometry sets queue registers w
 $(G140_STAMPS)/src.sum: FORCE
 	@mkdir -p $(G140_STAMPS)
 	$(call stamp,$(foreach patch,$(G140_PATCHES),eco/$(patch).patch) $(G140_CASES) $(RTL) $(wildcard model/*.py) \
-	    $(wildcard tb/*))
+	    $(filter-out %/__pycache__,$(wildcard tb/*)))
 
 g140-src: $(G140_SRC)/.patched
 $(G140_SRC)/.patched: $(G140_STAMPS)/src.sum
@@ -45,12 +45,12 @@ $(G140_SRC)/.patched: $(G140_STAMPS)/src.sum
 	    patch -s --no-backup-if-mismatch -p1 -d $(G140_SRC) < eco/$$patch.patch || exit 1; \
 	done
 	cp $(G140_CASES) $(G140_SRC)/tb/
-	cd $(G140_SRC) && for cases in gen_cases $(basename $(notdir $(G140_CASES))); do \
+	cd $(G140_SRC) && for cases in gen_cases pair_cases $(basename $(notdir $(G140_CASES))); do \
 	    $(PYTHON) tb/$$cases.py > $$cases.log || exit 1; \
 	done
 	touch $@
 
-# every run of the bench at the grade's period, sign-off's twelve and the five that it can't hold
+# every run of the bench at the grade's period, sign-off's twelve and the six that it can't hold
 g140-bench: $(G140_SRC)/.patched
 	cd $(G140_SRC) && sh tb/run.sh registers > /dev/null || true
 	cd $(G140_SRC) && failed=0; for run in $(G140_RUNS); do \

@@ -26,7 +26,7 @@ WEAR_SIGNOFF_OUT ?= build/so_wear
 # sources: a copy of the base's RTL, model and testbench with the patch applied, and its own cases
 $(WEAR_STAMPS)/src.sum: FORCE
 	@mkdir -p $(WEAR_STAMPS)
-	$(call stamp,eco/wear.patch eco/wear_test.patch eco/wear_cases.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*))
+	$(call stamp,eco/wear.patch eco/wear_test.patch eco/wear_cases.py $(RTL) $(wildcard model/*.py) $(filter-out %/__pycache__,$(wildcard tb/*)))
 
 wear-src: $(WEAR_SRC)/.patched
 $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
@@ -38,10 +38,13 @@ $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
 	cp eco/wear_cases.py $(WEAR_SRC)/tb/
 	cd $(WEAR_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
 	cd $(WEAR_SRC) && $(PYTHON) tb/wear_cases.py > wear_cases.log
+	cd $(WEAR_SRC) && $(PYTHON) tb/pair_cases.py > pair_cases.log
 	touch $@
 
+# the patched tb/run.sh runs the revision's runs, and held_pause only when named
 wear-bench: $(WEAR_SRC)/.patched
 	cd $(WEAR_SRC) && sh tb/run.sh
+	cd $(WEAR_SRC) && sh tb/run.sh held_pause
 
 # synthesis, with the base's script and settings
 wear-synth: $(WEAR_NETLIST)
@@ -186,6 +189,7 @@ wear-signoff: $(WEAR_FINAL_GDS)
 	$(MAKE) check-floorplan PLACED_DEF=$(WEAR)/eco_routed.def CHECK_FLOORPLAN_DEF=$(WEAR)/floorplan.def || status=1; \
 	$(MAKE) wear-utilization || status=1; \
 	$(MAKE) wear-match || status=1; \
+	$(MAKE) wear-bench || status=1; \
 	exit $$status
 
 # area per unit against the base, by trial synthesis with each module kept

@@ -18,7 +18,7 @@ ECO1_SIGNOFF_OUT ?= build/so_eco1
 $(ECO1_STAMPS)/src.sum: FORCE
 	@mkdir -p $(ECO1_STAMPS)
 	$(call stamp,eco/wear.patch eco/wear_test.patch eco/wear_cases.py eco/wear_eco1.patch eco/wear_eco1_test.patch \
-	    eco/wear_eco1_cases.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*))
+	    eco/wear_eco1_cases.py $(RTL) $(wildcard model/*.py) $(filter-out %/__pycache__,$(wildcard tb/*)))
 
 eco1-src: $(ECO1_SRC)/.patched
 $(ECO1_SRC)/.patched: $(ECO1_STAMPS)/src.sum
@@ -33,10 +33,12 @@ $(ECO1_SRC)/.patched: $(ECO1_STAMPS)/src.sum
 	cd $(ECO1_SRC) && $(PYTHON) tb/gen_cases.py > gen_cases.log
 	cd $(ECO1_SRC) && $(PYTHON) tb/wear_cases.py > wear_cases.log
 	cd $(ECO1_SRC) && $(PYTHON) tb/wear_eco1_cases.py > wear_eco1_cases.log
+	cd $(ECO1_SRC) && $(PYTHON) tb/pair_cases.py > pair_cases.log
 	touch $@
 
 eco1-bench: $(ECO1_SRC)/.patched
 	cd $(ECO1_SRC) && sh tb/run.sh
+	cd $(ECO1_SRC) && sh tb/run.sh held_pause
 
 # the reference netlist of the change, with the base's script and settings. The layout is not made
 # from it: equivalence proves the metal-only change against it.
