@@ -38,7 +38,7 @@ $(ECO1_SRC)/.patched: $(ECO1_STAMPS)/src.sum
 
 eco1-bench: $(ECO1_SRC)/.patched
 	cd $(ECO1_SRC) && sh tb/run.sh
-	cd $(ECO1_SRC) && sh tb/run.sh held_pause
+	cd $(ECO1_SRC) && sh tb/run.sh held_pause pair_order
 
 # the reference netlist of the change, with the base's script and settings. The layout is not made
 # from it: equivalence proves the metal-only change against it.
@@ -96,7 +96,8 @@ $(ECO1_PLAN)/edits.tcl: $(ECO1_STAMPS)/plan.sum
 	@mkdir -p $(@D)
 	$(PYTHON) eco/wear_eco1_plan.py --netlist $(WEAR_ECO_RESULTS)/6_final.v --def $(WEAR_FINAL_DEF) \
 	    --spares $(WEAR_SPARES) --before $(WEAR_NETLIST) --after $(ECO1_NETLIST) --tcl $@ \
-	    --used $(ECO1_PLAN)/spares_used.csv | tee $(ECO1_PLAN)/plan.txt
+	    --used $(ECO1_PLAN)/spares_used.csv > $(ECO1_PLAN)/plan.txt || (cat $(ECO1_PLAN)/plan.txt; rm -f $@; exit 1)
+	@cat $(ECO1_PLAN)/plan.txt
 
 # the change on the wear revision's final database, as the flow variant wear_eco1
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_PLAN)/edits.tcl

@@ -114,9 +114,20 @@ def main():
         cell, pins = register(name)
         source, _ = driver[pins["D"]]
         kind, gate = cells[source]
-        if kind != "sg13g2_a21o_1" or gate["A1"] != pins["Q"]:
-            fail(f"{name} is not held by an a21o of its own Q ({kind} {source})")
-        return gate["A2"]
+        # the hold is an and-or of the register's own Q (an a21o, or an a22oi and an inverter
+        # after the repair rebuilds it), and the and-input pins are interchangeable
+        if kind == "sg13g2_inv_1" and gate["A"] in driver:
+            source, _ = driver[gate["A"]]
+            kind, gate = cells[source]
+            pairs = [("A1", "A2"), ("B1", "B2")] if kind == "sg13g2_a22oi_1" else []
+        else:
+            pairs = [("A1", "A2")] if kind == "sg13g2_a21o_1" else []
+        for first, second in pairs:
+            if gate[first] == pins["Q"]:
+                return gate[second]
+            if gate[second] == pins["Q"]:
+                return gate[first]
+        fail(f"{name} is not held by an and-or of its own Q ({kind} {source})")
 
     # the clock gate behind a leaf net
     def clock_root(net):
