@@ -32,6 +32,6 @@ reason = "either grade goes into the same place at the top level: the grade keep
 # the scan stitching by place decides which pclk flop ends chain 7
 [[crossing]]
 scheme = "other"
-from = ["u_apb_bridge.prdata[31]"]
+from = ["u_apb_bridge.prdata[29]"]
 to = ["scan_out"]
 reason = "the last pclk flop of scan chain 7 drives scan_out[7], which the RTL ties low and no function reads; in shift mode clk and pclk run in phase"

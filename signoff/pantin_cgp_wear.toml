@@ -19,7 +19,7 @@ reason = "the top level has integrated the base: the wear revision keeps its por
 # the scan stitching by place decides which pclk flop ends chain 7
 [[crossing]]
 scheme = "other"
-from = ["u_apb_bridge.prdata[24]"]
+from = ["u_apb_bridge.prdata[28]"]
 to = ["scan_out"]
 reason = "the last pclk flop of scan chain 7 drives scan_out[7], which the RTL ties low and no function reads; in shift mode clk and pclk run in phase"
 
