@@ -196,6 +196,7 @@ signoff-base: $(FINAL_GDS)
 	$(MAKE) -f tools/checks.mk xprop || status=1; \
 	$(MAKE) -f checks/checks.mk clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/routed.def || status=1; \
+	$(MAKE) pair-select-bench || status=1; \
 	exit $$status
 
 # hand-off views of the four levels under build/views, from the final layouts and the sign-off runs'
@@ -262,7 +263,7 @@ FORCE:
 include tools/checks.mk
 include checks/checks.mk
 
-.PHONY: model-test cases bench function ci
+.PHONY: model-test cases bench pair-select-bench function ci
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -271,9 +272,15 @@ cases:
 	$(PYTHON) tb/pair_cases.py
 
 # tb/run.sh runs the eight runs of tb/gen_cases.py unless others are named
-BENCH_RUNS := workload latency resets pairing geometry sets queue registers held_pause
+BENCH_RUNS := workload latency resets pairing geometry sets queue registers held_pause pair_order
 bench:
 	sh tb/run.sh $(BENCH_RUNS)
+
+# the pair selector's unit testbench on the RTL of a level's sources (tb/README.rst)
+UNIT_ROOT ?= .
+UNIT_WORK ?= build/unit/base
+pair-select-bench:
+	sh tb/pair_select.sh $(UNIT_ROOT) $(UNIT_WORK)
 
 # sign-off's function group on the RTL: lock, design, bench runs, coverage and mutants
 function:
@@ -284,8 +291,10 @@ wear-ci: wear-src $(WEAR_NETLIST)
 	signoff run $(WEAR_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/wear_ci
 	signoff run $(WEAR_CONFIG) --early $(WEAR_NETLIST)
 	$(MAKE) wear-bench
+	$(MAKE) pair-select-bench UNIT_ROOT=$(WEAR_SRC) UNIT_WORK=build/unit/wear
 
 # what CI runs on every landing
-ci: model-test check-floorplan-test revision-checks-test spare-checks-test setup-gap-test function ci-flow cells xprop wear-ci eco1-ci \
+ci: model-test check-floorplan-test revision-checks-test spare-checks-test setup-gap-test function pair-select-bench ci-flow cells \
+    xprop wear-ci eco1-ci \
     g140-ci
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/global_place.v

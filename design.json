@@ -71,7 +71,8 @@
       "+test=sets",
       "+test=queue",
       "+test=registers",
-      "+test=held_pause"
+      "+test=held_pause",
+      "+test=pair_order"
     ],
     "timescale": "1ns/1ps"
   },

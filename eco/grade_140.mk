@@ -25,7 +25,8 @@ G140_PATCHES  := wear wear_test wear_eco1 wear_eco1_test grade_140 grade_140_pow
 G140_CASES    := eco/wear_cases.py eco/wear_eco1_cases.py eco/track_reach_cases.py eco/imu_cases.py \
                  eco/messenger_straddle_cases.py eco/table_reset_cases.py
 G140_RUNS     := workload latency resets pairing geometry sets queue registers wear wear_limit wear_widths \
-                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset held_pause
+                 matcher_ties wear_layers track_reach imu_handshake messenger_straddle table_reset held_pause \
+                 pair_order
 
 .PHONY: g140-src g140-synth g140-cells g140-utilization g140-floorplan g140-place g140-cts g140-route \
         g140-finish g140-bench g140-function g140-early g140-match g140-signoff g140-picture g140-ci g140-sram-paths \
@@ -50,7 +51,7 @@ $(G140_SRC)/.patched: $(G140_STAMPS)/src.sum
 	done
 	touch $@
 
-# every run of the bench at the grade's period, sign-off's twelve and the six that it can't hold
+# every run of the bench at the grade's period, sign-off's twelve and the seven that it can't hold
 g140-bench: $(G140_SRC)/.patched
 	cd $(G140_SRC) && sh tb/run.sh registers > /dev/null || true
 	cd $(G140_SRC) && failed=0; for run in $(G140_RUNS); do \
@@ -204,6 +205,7 @@ g140-signoff: $(G140_FINAL_GDS)
 	$(MAKE) g140-utilization || status=1; \
 	$(MAKE) g140-match || status=1; \
 	$(MAKE) g140-bench || status=1; \
+	$(MAKE) pair-select-bench UNIT_ROOT=$(G140_SRC) UNIT_WORK=build/unit/g140 || status=1; \
 	$(MAKE) g140-sram-paths || status=1; \
 	exit $$status
 
@@ -212,6 +214,7 @@ g140-signoff: $(G140_FINAL_GDS)
 g140-ci: g140-src
 	signoff run $(G140_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/g140_ci
 	$(MAKE) g140-bench
+	$(MAKE) pair-select-bench UNIT_ROOT=$(G140_SRC) UNIT_WORK=build/unit/g140
 	$(MAKE) g140-early
 
 # read, write and hold slack of each SRAM on the final layout with sign-off's parasitics, each macro's

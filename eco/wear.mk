@@ -41,10 +41,10 @@ $(WEAR_SRC)/.patched: $(WEAR_STAMPS)/src.sum
 	cd $(WEAR_SRC) && $(PYTHON) tb/pair_cases.py > pair_cases.log
 	touch $@
 
-# the patched tb/run.sh runs the revision's runs, and held_pause only when named
+# the patched tb/run.sh runs the revision's runs, and held_pause and pair_order only when named
 wear-bench: $(WEAR_SRC)/.patched
 	cd $(WEAR_SRC) && sh tb/run.sh
-	cd $(WEAR_SRC) && sh tb/run.sh held_pause
+	cd $(WEAR_SRC) && sh tb/run.sh held_pause pair_order
 
 # synthesis, with the base's script and settings
 wear-synth: $(WEAR_NETLIST)
@@ -190,6 +190,7 @@ wear-signoff: $(WEAR_FINAL_GDS)
 	$(MAKE) wear-utilization || status=1; \
 	$(MAKE) wear-match || status=1; \
 	$(MAKE) wear-bench || status=1; \
+	$(MAKE) pair-select-bench UNIT_ROOT=$(WEAR_SRC) UNIT_WORK=build/unit/wear || status=1; \
 	exit $$status
 
 # area per unit against the base, by trial synthesis with each module kept

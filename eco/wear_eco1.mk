@@ -79,6 +79,7 @@ eco1-function: $(ECO1_SRC)/.patched
 eco1-ci: eco1-src $(ECO1_NETLIST)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco1_ci
 	$(MAKE) eco1-bench
+	$(MAKE) pair-select-bench UNIT_ROOT=$(ECO1_SRC) UNIT_WORK=build/unit/eco1
 	$(MAKE) eco1-track-reach
 	$(MAKE) eco1-added-runs
 	signoff run $(ECO1_CONFIG) --early $(ECO1_NETLIST)
@@ -140,6 +141,7 @@ eco1-signoff: $(ECO1_FINAL_GDS)
 	    CLOCK_REPORT=build/checks/eco1_clock_tree.rpt || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(ECO1)/eco_routed.def CHECK_FLOORPLAN_DEF=$(WEAR)/floorplan.def || status=1; \
 	$(MAKE) eco1-match || status=1; \
+	$(MAKE) pair-select-bench UNIT_ROOT=$(ECO1_SRC) UNIT_WORK=build/unit/eco1 || status=1; \
 	exit $$status
 
 # the deck's density rules on the change's GDS as it ships, once, with an output folder of its own

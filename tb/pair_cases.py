@@ -18,6 +18,10 @@ PAUSES = (40000, 65836)
 EARLY_LAST = 499
 ROUND_GAP = 3000
 
+# starts of line after the other camera's, in cycles
+SLOW_LEAD = 500
+PARTNER_LAG = 400
+
 
 class PairRun(bench.Run):
     def write_files(self):
@@ -149,8 +153,114 @@ def held_pause():
     return run
 
 
+# With a gap before every beat, the testbench also idles one cycle before beat 0, so the
+# line starts a cycle after its scheduled start.
+def first_beat(job):
+    return job.start + int(job.bubble == 1)
+
+
+# each camera's well-framed lists of one part of the run, numbered from 0 as after a reset
+def part_lists(run, jobs):
+    listed = [item for item in finishes(run) if any(item[1] == job.camera and item[2] == job.start
+                                                    for job in jobs)]
+    first = [min((item[3] for item in listed if item[1] == camera), default=0) for camera in (0, 1)]
+    return [(end, camera, start, number - first[camera]) for end, camera, start, number in listed]
+
+
+def pair_order():
+    run = PairRun("pair_order", seed=32)
+    rig = scene.Rig(baseline=1.0)
+    bench.standard(run, rig)
+    readings = []
+
+    def counters(expected):
+        seen = []
+        run.at(run.now, lambda m: seen.append((list(m.frame_errors), list(m.selector.unpaired), m.lines)))
+        read_counters(run)
+        readings.append((seen, expected))
+
+    # A gap before every beat stretches camera 1's line over both of camera 0's, so that its
+    # list finishes while camera 0 holds two.
+    run.step("camera 1's slow line ends after camera 0's second list")
+    run.wait_cycles(1)
+    first, slow = run.pair(*moving_views(run, rig), skew=SLOW_LEAD, bubbles=(0, 1))
+    second = run.line(0, moving_views(run, rig)[0])
+    order = (first, second, slow)
+
+    run.wait_beat(slow, bench.LINE_BEATS)
+    run.wait_cycles(400)
+    run.drain(limit=1000)
+    counters(([0, 0], [0, 0], 1))
+
+    # The second list stays held, so a core reset clears it before the next part.
+    run.core_reset(0)
+    run.wait_cycles(8)
+    run.core_reset(1)
+    run.link()
+    run.filters((400, 100, -150, -150))
+    run.matcher(rig.disparity(0.10, 1.30), rig.disparity(0.10, 2.70))
+    run.geometry(rig.baseline, 2.0)
+
+    # slow line lost behind two held lists
+    run.step("camera 1's line lost while camera 0 holds two lists")
+    run.wait_cycles(1)
+    early, lost = run.pair(*moving_views(run, rig), skew=SLOW_LEAD, bubbles=(0, 1),
+                           modes=(bench.MODE_NORMAL, bench.MODE_NO_LAST))
+    late = run.line(0, moving_views(run, rig)[0])
+    partner, fresh = run.pair(*moving_views(run, rig), skew=-PARTNER_LAG)
+    loss = (early, late, lost, fresh, partner)
+
+    # the loss is counted and both lists are still held
+    run.wait_beat(lost, bench.LINE_BEATS)
+    run.wait_cycles(40)
+    counters(([0, 1], [0, 0], 0))
+    run.guard()
+
+    run.wait_beat(partner, bench.LINE_BEATS)
+    run.wait_cycles(400)
+    run.drain(limit=1000)
+    counters(([0, 1], [2, 0], 1))
+
+    run.finish()
+    counters(([0, 1], [2, 0], 1))
+
+    def check():
+        # slow line against two held lists
+        require(second.start == first.end + 1 and slow.end > second.end,
+                "pair_order: the slow line does not end after the second list")
+        require(0 < first_beat(slow) - first.start <= WINDOW < second.start - first_beat(slow),
+                "pair_order: the slow line does not start between the two lists")
+
+        # slow line lost behind two held lists
+        require(late.start == early.end + 1 and early.start < first_beat(lost) < late.start - WINDOW,
+                "pair_order: the lost line is not counted by the second held list only")
+        require(lost.end - late.end >= SLOW_LEAD,
+                "pair_order: the line is lost before the second list finishes")
+        require(fresh.start == lost.end + 1 and fresh.start - late.start > WINDOW,
+                "pair_order: camera 1's last line does not follow the held lists")
+        require(0 < partner.start - fresh.start <= WINDOW and partner.end > fresh.end,
+                "pair_order: camera 0's last line does not start after camera 1's")
+
+        pairs = model_pairs(run)
+        matched = all(record["words"] and all(bench.fields(word)["q"] for word in record["words"])
+                      for record in run.model.pairs)
+        require(pairs == [(0, 0), (2, 0)] and matched, f"pair_order: line pairs {pairs}")
+        for seen, expected in readings:
+            require(seen == [expected], f"pair_order: counters {seen}, expected {expected}")
+
+        # the rule replayed on each part, whose lists all finish in different cycles
+        for jobs, outcome in ((order, ([(0, 0)], [0, 0])), (loss, ([(2, 0)], [2, 0]))):
+            lists = part_lists(run, jobs)
+            ends = [item[0] for item in lists]
+            require(len(set(ends)) == len(ends) and select(lists) == outcome,
+                    f"pair_order: the replay gives {select(lists)}")
+    run.checks = [check]
+    return run
+
+
 RUNS = {
     "held_pause": held_pause,
+    "pair_order": pair_order,
 }
 
 
