@@ -179,6 +179,15 @@ def pair_order():
         read_counters(run)
         readings.append((seen, expected))
 
+    def restart():
+        run.core_reset(0)
+        run.wait_cycles(8)
+        run.core_reset(1)
+        run.link()
+        run.filters((400, 100, -150, -150))
+        run.matcher(rig.disparity(0.10, 1.30), rig.disparity(0.10, 2.70))
+        run.geometry(rig.baseline, 2.0)
+
     # A gap before every beat stretches camera 1's line over both of camera 0's, so that its
     # list finishes while camera 0 holds two.
     run.step("camera 1's slow line ends after camera 0's second list")
@@ -193,13 +202,7 @@ def pair_order():
     counters(([0, 0], [0, 0], 1))
 
     # The second list stays held, so a core reset clears it before the next part.
-    run.core_reset(0)
-    run.wait_cycles(8)
-    run.core_reset(1)
-    run.link()
-    run.filters((400, 100, -150, -150))
-    run.matcher(rig.disparity(0.10, 1.30), rig.disparity(0.10, 2.70))
-    run.geometry(rig.baseline, 2.0)
+    restart()
 
     # slow line lost behind two held lists
     run.step("camera 1's line lost while camera 0 holds two lists")
@@ -221,8 +224,33 @@ def pair_order():
     run.drain(limit=1000)
     counters(([0, 1], [2, 0], 1))
 
-    run.finish()
+    run.idle()
+    run.drain()
     counters(([0, 1], [2, 0], 1))
+
+    # Each camera has its own copy of the selector's counts, and camera 1's second held list is
+    # only reached with the cameras swapped.
+    restart()
+    run.step("camera 0's line lost while camera 1 holds two lists")
+    run.wait_cycles(1)
+    swapped_lost, swapped_early = run.pair(*moving_views(run, rig), skew=-SLOW_LEAD, bubbles=(1, 0),
+                                           modes=(bench.MODE_NO_LAST, bench.MODE_NORMAL))
+    swapped_late = run.line(1, moving_views(run, rig)[1])
+    swapped_fresh, swapped_partner = run.pair(*moving_views(run, rig), skew=PARTNER_LAG)
+    swapped = (swapped_early, swapped_late, swapped_lost, swapped_fresh, swapped_partner)
+
+    run.wait_beat(swapped_lost, bench.LINE_BEATS)
+    run.wait_cycles(40)
+    counters(([1, 0], [0, 0], 0))
+    run.guard()
+
+    run.wait_beat(swapped_partner, bench.LINE_BEATS)
+    run.wait_cycles(400)
+    run.drain(limit=1000)
+    counters(([1, 0], [0, 2], 1))
+
+    run.finish()
+    counters(([1, 0], [0, 2], 1))
 
     def check():
         # slow line against two held lists
@@ -241,15 +269,29 @@ def pair_order():
         require(0 < partner.start - fresh.start <= WINDOW and partner.end > fresh.end,
                 "pair_order: camera 0's last line does not start after camera 1's")
 
+        # the same with the cameras swapped
+        require(swapped_late.start == swapped_early.end + 1 and
+                swapped_early.start < first_beat(swapped_lost) < swapped_late.start - WINDOW,
+                "pair_order: camera 0's lost line is not counted by the second held list only")
+        require(swapped_lost.end - swapped_late.end >= SLOW_LEAD,
+                "pair_order: camera 0's line is lost before the second list finishes")
+        require(swapped_fresh.start == swapped_lost.end + 1 and
+                swapped_fresh.start - swapped_late.start > WINDOW,
+                "pair_order: camera 0's last line does not follow the held lists")
+        require(0 < swapped_partner.start - swapped_fresh.start <= WINDOW and
+                swapped_partner.end > swapped_fresh.end,
+                "pair_order: camera 1's last line does not start after camera 0's")
+
         pairs = model_pairs(run)
         matched = all(record["words"] and all(bench.fields(word)["q"] for word in record["words"])
                       for record in run.model.pairs)
-        require(pairs == [(0, 0), (2, 0)] and matched, f"pair_order: line pairs {pairs}")
+        require(pairs == [(0, 0), (2, 0), (0, 2)] and matched, f"pair_order: line pairs {pairs}")
         for seen, expected in readings:
             require(seen == [expected], f"pair_order: counters {seen}, expected {expected}")
 
         # the rule replayed on each part, whose lists all finish in different cycles
-        for jobs, outcome in ((order, ([(0, 0)], [0, 0])), (loss, ([(2, 0)], [2, 0]))):
+        for jobs, outcome in ((order, ([(0, 0)], [0, 0])), (loss, ([(2, 0)], [2, 0])),
+                              (swapped, ([(0, 2)], [0, 2]))):
             lists = part_lists(run, jobs)
             ends = [item[0] for item in lists]
             require(len(set(ends)) == len(ends) and select(lists) == outcome,
