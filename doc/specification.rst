@@ -486,7 +486,7 @@ The block is implemented flat as one level, so timing across a hierarchy does no
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9b5f2b9``, the last commit that changed rtl/. The outline
+The RTL is frozen at commit ``e6328cd``, the last commit that changed rtl/. The outline
 that the utilization rule gives for its netlist is fixed in ``flow/outline.mk``: a die of
 2172.96 x 1678.32 um (3,646,922 um2) with a core of 2152.80 x 1655.64 um. Every later
 revision is laid out in that outline. After the freeze an RTL change needs a reason from
@@ -658,8 +658,9 @@ revision's layout (section Spare cells), chosen by ``eco/wear_eco1_plan.py``:
 * the compare from a multiplexer before ``partial_worn``, whose A1 input stays on its
   group's tie-low net.
 
-The 17 flops join scan chain 5 after ``request_info[53]``, in pipeline order, which makes
-that chain 1,649 flops long against 1,631 and 1,632 for the others.
+The 17 flops join the scan chain of ``request_info[53]`` after it, in pipeline order. In the
+wear revision's layout of run 52 that is chain 6, which grows to 1,633 flops against 1,616 and
+1,617 for the others.
 
 Targets. The change keeps every cell of the wear revision's final database: the cells
 added, removed, moved and resized are all 0, as sign-off's ``frozen`` check counts them
@@ -1189,7 +1190,7 @@ register.
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-``core_rst_n`` from the reset synchronizer clears 29 registered reset copies, one for each
+``core_rst_n`` from the reset synchronizer clears 28 registered reset copies, one for each
 unit and several for the large ones (about 1,000 flops at most each), and each camera's ready
 output has a copy of its own. A copy is cleared asynchronously by ``core_rst_n`` and loads 1,
 so every unit leaves reset on the same edge, one cycle later than in the released levels, and
@@ -1290,7 +1291,7 @@ on the same layout at 7.142 ns):
    * - IMU inputs registered at the pins (``imu_taken``, ``imu_beat``)
      - ``imu_valid`` (4.2 ns) into ``u_roll_kalman.y``
      - +1.26 / +0.07
-   * - 29 registered reset copies, ready outputs from their own copies
+   * - 28 registered reset copies, ready outputs from their own copies
      - ``u_core_reset.stage2`` to about 11,000 reset pins and ``cam*_tready``
      - recovery misses on 8 pins at 7.142
    * - ``pts_tdata`` clocked through one clock gate whose enable is the load condition
@@ -1307,8 +1308,8 @@ path. The rotation and the triangulation divider (+0.72 and +0.78 ns at 8.333 ns
 stage. Synthesis for 7.142 ns met them with the rest, and the grade's routed layout has no
 failing path there.
 
-The patch adds 182 registers (13,254 in all): 26 in each of the four score units, 49 in the
-IMU pin stage and the 29 reset copies. Every unit and both camera ready outputs leave reset one
+The patch adds 181 registers (13,128 in all): 26 in each of the four score units, 49 in the
+IMU pin stage and the 28 reset copies. Every unit and both camera ready outputs leave reset one
 ``clk`` cycle later than in the released levels (doc/interface.rst, section Resets).
 
 Power

@@ -19,7 +19,7 @@ change 1 used. runs/layout_140.png is the 140 MHz grade of run 46, with the 256 
 capture the 512-word SRAMs' read data in white and the point-stream output bank in cyan.
 
 The block comes in three revisions and a faster grade in one frozen outline. The **base** revision (the RTL
-frozen at commit `9b5f2b9`) goes into measurement-only vehicles. The **wear** revision adds
+frozen at commit `e6328cd`) goes into measurement-only vehicles. The **wear** revision adds
 the contact-wire wear measurement of the specification's late change: each candidate's
 width at half amplitude, scaled to millimetres at the triangulated height, averaged over
 the two views into bits 57:48 of the point word, with bit 58 set above a limit that the host
