@@ -23,7 +23,7 @@ pantin_cgp_140,bench_traffic_to_ns,749603
 pantin_cgp_140,cell_area_um2,1.60681e+06
 pantin_cgp_140,core_area_um2,3.56426e+06
 pantin_cgp_140,die_area_um2,3.64692e+06
-pantin_cgp_140,excepted_endpoints,342
+pantin_cgp_140,excepted_endpoints,340
 pantin_cgp_140,exceptions,12
 pantin_cgp_140,hold_slack_ns,0.085127
 pantin_cgp_140,max_delays_ns,7.142
@@ -42,11 +42,11 @@ pantin_cgp_wear,core_area_um2,3.56426e+06
 pantin_cgp_wear,die_area_um2,3.64692e+06
 pantin_cgp_wear,excepted_endpoints,284
 pantin_cgp_wear,exceptions,12
-pantin_cgp_wear,hold_slack_ns,0.086969
+pantin_cgp_wear,hold_slack_ns,0.09414
 pantin_cgp_wear,max_delays_ns,8.333
 pantin_cgp_wear,period_ns,8.333
 pantin_cgp_wear,power_mw,29.0276
-pantin_cgp_wear,setup_slack_ns,0.599494
+pantin_cgp_wear,setup_slack_ns,0.426082
 pantin_cgp_wear,synth_cells,77037
 pantin_cgp_wear,timed_endpoints,65563
 pantin_cgp_wear,wire_length_um,4.51756e+06
@@ -59,11 +59,11 @@ pantin_cgp_wear_eco1,core_area_um2,3.56426e+06
 pantin_cgp_wear_eco1,die_area_um2,3.64692e+06
 pantin_cgp_wear_eco1,excepted_endpoints,284
 pantin_cgp_wear_eco1,exceptions,12
-pantin_cgp_wear_eco1,hold_slack_ns,0.08691
+pantin_cgp_wear_eco1,hold_slack_ns,0.093788
 pantin_cgp_wear_eco1,max_delays_ns,8.333
 pantin_cgp_wear_eco1,period_ns,8.333
 pantin_cgp_wear_eco1,power_mw,29.0381
-pantin_cgp_wear_eco1,setup_slack_ns,0.599075
+pantin_cgp_wear_eco1,setup_slack_ns,0.426082
 pantin_cgp_wear_eco1,synth_cells,76892
 pantin_cgp_wear_eco1,timed_endpoints,65648
 pantin_cgp_wear_eco1,wire_length_um,4.52409e+06
