@@ -122,13 +122,13 @@ The specification's static drop limit is 3% per rail, and the drops of the level
 block's own share, measured from the crossings at the workload's power, is small, and the
 top keeps the rest.
 
-Figures are from the release 1.2 sign-off runs, runs 15 (base) and 16 (wear) of runs/table.rst.
+Figures are from the sign-off runs of runs 51 (base) and 52 (wear) of runs/table.rst.
 
 ========== ============ ================= =================================
 Revision   Power        Drop in block     Left to the top of the 3% limit
 ========== ============ ================= =================================
-base       23.4 mW      0.74 mV (0.06%)   2.94%
-wear       28.7 mW      0.66 mV (0.05%)   2.95%
+base       23.0 mW      0.87 mV (0.07%)   2.93%
+wear       29.1 mW      0.78 mV (0.07%)   2.93%
 ========== ============ ================= =================================
 
 Clocks and resets
@@ -139,28 +139,29 @@ asynchronous at the pins and synchronized inside the block in assertion and rele
 each clock must run for at least three cycles while its reset is low. A reset of one
 domain alone is allowed at any time (doc/interface.rst, section Resets).
 
-Clock insertion from the pin to the registers, from the timing models of runs 15 and 16
+Clock insertion from the pin to the registers, from the timing models of runs 51 and 52
 (``min_clock_tree_path`` to ``max_clock_tree_path``, at an ideal input edge), in ns:
 
 ========= ======= ================ ================ ================
 Revision  Clock   slow             typical          fast
 ========= ======= ================ ================ ================
-base      clk     1.481 to 1.677   0.938 to 1.060   0.634 to 0.719
-base      pclk    0.365 to 0.372   0.238 to 0.246   0.168 to 0.176
-wear      clk     1.617 to 1.785   1.033 to 1.132   0.702 to 0.774
-wear      pclk    0.362 to 0.366   0.235 to 0.242   0.166 to 0.174
+base      clk     1.656 to 1.873   1.072 to 1.202   0.731 to 0.819
+base      pclk    0.364 to 0.368   0.236 to 0.242   0.166 to 0.173
+wear      clk     1.707 to 1.879   1.106 to 1.201   0.763 to 0.823
+wear      pclk    0.454 to 0.464   0.289 to 0.303   0.194 to 0.210
 ========= ======= ================ ================ ================
 
 The grade's views are under build/views/g140. Its timing models and SDC take ``clk`` at
 7.142 ns: the constraints read ``CORE_PERIOD``, which the top level sets to 7.142 for the grade.
-Inside the grade, the flops that capture the 512-word SRAMs' read data are clocked 0.76 to
-0.82 ns after their SRAM (release 1.6), which its models carry. Its reset copies release every unit one
+Inside the grade, the flops that capture the 512-word SRAMs' read data are clocked 0.71 to
+0.84 ns after their SRAM (run 54), which its models carry. Its reset copies release every unit one
 ``clk`` cycle later than in the other levels, and the camera ready outputs with them.
 
 The top level balances its own ``clk`` tree against these figures. The wear revision's
-``clk`` tree is about 140 ps longer at its shortest branch and its ``pclk`` tree within 5 ps
-of the base's, so a top built for the base must be checked again with the wear revision's
-models.
+``clk`` tree is about 50 ps longer at its shortest branch and its ``pclk`` tree about 90 ps
+longer than the base's, so a top built for the base must be checked again with the wear
+revision's models. The layouts of runs 51 to 54 differ from those of release 1.7 and earlier,
+so a top built with the earlier views must take these.
 
 Port timing
 -----------
@@ -191,13 +192,13 @@ Every flop is a scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]`
 balanced within 10%. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the tester drives
 ``clk`` and ``pclk`` in phase at 25 MHz and holds both resets inactive. The ``pclk`` flops
 end chain 7 behind a lockup latch (``sg13g2_dllrq_1``). The chains are stitched by place,
-so their order differs between the revisions; the base's chains hold 1,546 and 1,547 flops
-and the wear revision's 1,631 and 1,632.
+so their order differs between the revisions; the base's chains hold 1,530 and 1,531 flops,
+the wear revision's 1,616 and 1,617, and the grade's 1,641 each.
 
 Spare cells
 -----------
 
-The wear revision's layout holds 194 groups of spare cells for changes that touch only the
+The wear revision's layout holds 182 groups of spare cells for changes that touch only the
 metal and via layers (doc/specification.rst, section Spare cells). The base holds none.
 ``make views`` writes ``build/views/wear/spares.csv`` from a query of the final database. It
 finds the spares by their connections: every input driven by a tie cell, and no load on any
@@ -250,36 +251,36 @@ which carry the power grid and the supply pins. So a metal-only change needs new
 those nine layers only. The block carries no fill shapes of its own; the chip's fill over
 it is the subject of section Fill and density.
 
-Change 1 of the wear revision used 22 spares in 12 groups: 17 flops, three multiplexers,
-a NAND and a NOR (``eco/wear_eco1_plan.py``, listed in runs/18_wear_change_1.rst). Its
-flops take clock leaves of the matcher's and of triangulation's gated clocks, one or two
-sinks on each of 13 leaves, and join scan chain 5 after ``u_triangulate.request_info[53]``.
-Chain 5 is then 1,649 flops long, and the other seven 1,631 or 1,632. Its spare list,
-``build/views/eco1/spares.csv``, holds the 3,092 spares left, 85 of them flops, and a
-second change picks from that list.
+Change 1 of the wear revision used 23 spares in 11 groups: 17 flops, three multiplexers,
+a NAND, a NOR and a tie-low cell (``eco/wear_eco1_plan.py``, listed in
+runs/27_pair_selection.rst). Its flops take clock leaves of the matcher's and of
+triangulation's gated clocks and join the scan chain of ``u_triangulate.request_info[53]``,
+chain 6 in the layout of run 52, which is then 1,633 flops long against 1,616 and 1,617 for
+the others. Its spare list, ``build/views/eco1/spares.csv``, holds the 2,879 spares left, 69
+of them flops, and a second change picks from that list.
 
 Each spare flop that joins a chain makes that chain one flop longer, so the tester's chain
 order and its scan patterns must be generated again. The spares' own inputs are tied, so
 their stuck-at faults cannot be tested, and a fault coverage of the block leaves out its
-3,114 spare cells.
+2,902 spare cells (2,879 after change 1).
 
 Fill and density
 ----------------
 
 IHP's density rules apply to the whole chip and to every 800 um window of it, and the block
-does not meet them alone. The deck's density rules were run once on change 1's GDS as it
-ships (``make density``, runs/18_wear_change_1.rst):
+does not meet them alone. The deck's density rules were run once on change 1's GDS of run 53
+(``make density``, runs/28_release_1_8.rst):
 
 =========== ============ ================ ==============================================
 Layer       Block        Chip bound       Rule that fails on the block alone
 =========== ============ ================ ==============================================
-Activ       34.00%       35% to 55%       AFil.g (global)
-GatPoly     21.37%       at least 15%     none
-Metal1      29.22%       35% to 60%       M1.j (global)
-Metal2      13.56%       35% to 60%       M2.j (global), M2Fil.h (20 windows under 25%)
-Metal3      15.89%       35% to 60%       M3.j, M3Fil.h (20 windows)
-Metal4      14.82%       35% to 60%       M4.j, M4Fil.h (20 windows)
-Metal5      8.86%        35% to 60%       M5.j, M5Fil.h (20 windows)
+Activ       33.95%       35% to 55%       AFil.g (global)
+GatPoly     21.42%       at least 15%     none
+Metal1      29.14%       35% to 60%       M1.j (global)
+Metal2      13.55%       35% to 60%       M2.j (global), M2Fil.h (20 windows under 25%)
+Metal3      15.72%       35% to 60%       M3.j, M3Fil.h (20 windows)
+Metal4      14.91%       35% to 60%       M4.j, M4Fil.h (20 windows)
+Metal5      8.63%        35% to 60%       M5.j, M5Fil.h (20 windows)
 TopMetal1   5.68%        25% to 70%       TM1.c (global)
 TopMetal2   0.00%        25% to 70%       TM2.c (global)
 =========== ============ ================ ==============================================
@@ -289,7 +290,7 @@ GDS, after the blocks are placed. The block's abstract blocks Metal1 to Metal5 f
 but not for fill: the fill step reads the merged layout and keeps its spacing to every shape
 of the block, so it lands in the free tracks between the block's wires, over the SRAMs' free
 metal and in the keep-out. Every 800 um window over the block must reach 25% on Metal2 to
-Metal5 with that fill. The block's Metal5 stands at 8.86%, so most of its windows need fill
+Metal5 with that fill. The block's Metal5 stands at 8.63%, so most of its windows need fill
 on that layer. Activ and GatPoly fill can go only where the block has no cells: the keep-out,
 the halos and the SRAMs' edges. The global Activ shortfall of 1% is made up over the rest of
 the chip. The top level's own TopMetal1 and TopMetal2 fill, outside the block's supply pins

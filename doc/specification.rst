@@ -1013,18 +1013,19 @@ as much at slow. The change must keep, on every sink of the leaf, hold of at lea
 is release 1.1's worst hold, which every later release keeps. A leaf that clocks a port
 register is not taken, because the port budgets follow the tree.
 
-Area. Run 17 placed 194 groups: 51 full groups on the wear grid, 130 logic groups on the
-tight grid and 13 on the core grid. That is 3,114 cells and 34,876 um2, 2.2% of the routed
-cell area, a little above the customary 1 to 2%, because the tight grid serves every wear
-path with less than 1 ns of slack. The placed share is 58.0%, against the 58.8% that
-section Floorplan allows. Spares come after synthesis, so utilization by the rule of
-section Size of the wear revision stays at 52.20%.
+Area. Run 52, the wear revision laid out with the mended pair selector, placed 182 groups: 43
+full groups on the wear grid and 139 logic groups on the tight and core grids (run 17 placed
+194 on the same plan). That is 2,902 cells and 31,981 um2, 2.0% of the routed cell area, at
+the top of the customary 1 to 2%, because the tight grid serves every wear path with less
+than 1 ns of slack. The placed share is 57.6%, against the 58.8% that section Floorplan
+allows. Spares come after synthesis, so utilization by the rule of section Size of the wear
+revision is not changed by them.
 
 Leakage. Sign-off's power check runs the workload at the typical corner (1.20 V, 25 C).
 There a logic group leaks 1.8 nW and a full group 3.8 nW, by the library's mean over
 states. The spares hold one state, every input low and each flop in reset, and the
-largest state value of each cell bounds it. The 194 groups leak 0.45 uW (0.55 uW at most),
-against 21.3 uW of leakage and 29.0 mW in all in run 17. That is 2.1% of the leakage and
+largest state value of each cell bounds it. Run 17's 194 groups leaked 0.45 uW (0.55 uW at
+most), against 21.3 uW of leakage and 29.0 mW in all in that run. That is 2.1% of the leakage and
 0.0016% of the power. At the slow corner they leak 1.9 uW. The spares do not switch, so
 they add no other power.
 
@@ -1265,11 +1266,11 @@ reaches the 58.8% of section Floorplan. The grade's first layout grew by 11.7% a
   scale of 1.12 multiplied the hold repair sixfold (runs/25_grade_power.rst).
 
 The reset tree is already at its least count, and the capture delay takes about 2,400 um2.
-In release 1.7 the grade places 1,599,434 um2, 58.1%, with 178 spare groups (47 full and 131
-logic, 2,858 cells, 32,031 um2); release 1.6 placed 58.4%. Its slack is thin on the peak
-detectors' lookahead and the triangulation's interpolation, so there a change of one gate level
-through the nearest spare would miss 7.142 ns by up to 0.30 ns (the spare list check's report in
-the release run of release 1.7). A change there needs the slack of the wear revision's
+In run 54, the grade laid out with the mended pair selector, it places 1,585,504 um2, 57.6%, with
+182 spare groups (44 full and 138 logic, 2,906 cells, 32,133 um2); release 1.7 placed 58.1%. Its
+slack is thin on the peak detectors' right search and the triangulation's interpolation, so there
+a change of one gate level through the nearest spare would miss 7.142 ns by up to 0.33 ns (the
+spare list check's report on run 54). A change there needs the slack of the wear revision's
 clock, or a revision of the layout.
 
 RTL changes
@@ -1441,6 +1442,7 @@ the Liberty fanout limit of 8, so its cost follows the count of sinks on the fre
 builder, which clusters sinks within 100 um, uses 310 (248 of them ``sg13g2_buf_4``), which take 2.75 mW, and
 their trunk of 119 buffers of sizes 1 to 16 takes 2.79 mW. The 2,088 buffers below the gates
 take 0.95 mW, and the capture delay's 49 chains, now below the out queue's and the histories'
-capture gates, take 0.06 mW. Sign-off's power check gives 22.66 mW for the layout of run 46: clock 6.74 mW, sequential
-12.24, combinational 2.94 and the SRAMs 0.74. They are estimates at the typical corner, with the
-SRAMs on their Liberty models.
+capture gates, take 0.06 mW. Sign-off's power check gives 22.51 mW for the layout of run 54, the
+grade laid out again with the mended pair selector: clock 6.77 mW, sequential 12.08, combinational
+2.92 and the SRAMs 0.74. They are estimates at the typical corner, with the SRAMs on their Liberty
+models.

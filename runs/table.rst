@@ -60,6 +60,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 48   1f5b9ba, wear release   GDS              +0.599    0        +0.087    3          0       2,260,494       ``26_release_1_7.rst``
 49   1f5b9ba, change 1 rel.  GDS              +0.599    0        +0.087    not shown  0       2,260,494       ``26_release_1_7.rst``
 50   1f5b9ba, grade release  GDS              +0.114    0        +0.085    3          0       2,265,435       ``26_release_1_7.rst``
+51   e6328cd, base           GDS              +0.790    0        +0.046    8          0       2,141,762       ``27_pair_selection.rst``
+52   e6328cd, wear           GDS              +0.426    0        +0.094    4          0       2,250,444       ``27_pair_selection.rst``
+53   39a7237, change 1       GDS              +0.426    0        +0.094    not shown  0       2,250,444       ``27_pair_selection.rst``
+54   e6328cd, grade          GDS              +0.081    0        +0.091    2          0       2,251,506       ``27_pair_selection.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -113,3 +117,7 @@ slack and IR checks with ``--record``, which renewed the grade's rows of runs/si
 own clock tree, scan shift and SRAM path checks.
 Runs 47 to 50 are release 1.7: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
 ``1f5b9ba``, whose final DEFs equal runs 38 to 40 and run 46.
+Runs 51 to 54 lay out the four levels once each with the mended pair selector (commit ``e6328cd``),
+with six to eight cores (the results do not depend on the count) and the flow's settings unchanged; change 1's run uses the plan of
+``39a7237``. Each is judged by a whole sign-off run and the own checks; the wear revision's and change
+1's sign-off runs were repeated after the machine's memory limit killed the first ones.
