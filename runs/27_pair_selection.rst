@@ -108,8 +108,9 @@ at global route and sign-off, within 0.3 ns of the worst end, is 0.182 ns (``u_p
 flow +0.280 ns, sign-off +0.098 ns) against the margin of 0.17 ns; the worst ends read +0.168 ns in
 the flow and +0.081 ns at sign-off. Release 1.7's grade failed it by 0.279 ns.
 
-Change 1's mutant 109 (the unreset ``capture_info``) survived in the draw of its whole sign-off
-run but not in ``make eco1-function``'s; why the two outcomes differ was not examined. The
+Mutant 109 of the wear levels (the unreset ``capture_info``) survived in the draw of change 1's
+whole sign-off run and of ``make wear-function``, but not in ``make eco1-function``'s or the
+release run's; why the outcomes differ was not examined. The
 mutant is argued in the wear revision's copy of tb/README.rst.
 
 Not run: the extra-rules DRC on the new layouts, ``make g140-power-units``, and gate-level

@@ -5,7 +5,7 @@ One row per layout run, newest last. Setup figures are at the slow corner and ho
 corner. Where a sign-off run judged the layout its figures are given, otherwise the flow's own after its
 last repair (placement or global-route wires). Overflow is the global router's count of tracks over the
 derated capacity, and router DRC the detailed router's count of violations at its end. Area is the
-flow's design area with the seven SRAMs (675,748 um2). Every run used ``NUM_CORES=8`` except the first.
+flow's design area with the seven SRAMs (675,748 um2). Every run used ``NUM_CORES=8`` except the first and runs 51 to 54 (six to eight).
 
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overflow   DRC     Area (um2)      Record
@@ -64,6 +64,10 @@ Run  State                   Stage reached    WNS (ns)  TNS      Hold (ns) Overf
 52   e6328cd, wear           GDS              +0.426    0        +0.094    4          0       2,250,444       ``27_pair_selection.rst``
 53   39a7237, change 1       GDS              +0.426    0        +0.094    not shown  0       2,250,444       ``27_pair_selection.rst``
 54   e6328cd, grade          GDS              +0.081    0        +0.091    2          0       2,251,506       ``27_pair_selection.rst``
+55   dcbc06e, base release   GDS              +0.790    0        +0.046    8          0       2,141,762       ``28_release_1_8.rst``
+56   dcbc06e, wear release   GDS              +0.426    0        +0.094    4          0       2,250,444       ``28_release_1_8.rst``
+57   dcbc06e, change 1 rel.  GDS              +0.426    0        +0.094    not shown  0       2,250,444       ``28_release_1_8.rst``
+58   dcbc06e, grade release  GDS              +0.081    0        +0.091    2          0       2,251,506       ``28_release_1_8.rst``
 ===  ======================  ===============  ========  =======  ========= =========  ======  ==============  ============================
 
 Run 1 is the placement of record 04 at ``NUM_CORES=4``. Runs 2 to 5 were made on the commit named with
@@ -121,3 +125,5 @@ Runs 51 to 54 lay out the four levels once each with the mended pair selector (c
 with six to eight cores (the results do not depend on the count) and the flow's settings unchanged; change 1's run uses the plan of
 ``39a7237``. Each is judged by a whole sign-off run and the own checks; the wear revision's and change
 1's sign-off runs were repeated after the machine's memory limit killed the first ones.
+Runs 55 to 58 are release 1.8: one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
+``dcbc06e``, whose final DEFs equal runs 51 to 54.
