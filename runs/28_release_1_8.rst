@@ -41,6 +41,15 @@ base level had passed with 29 checks, because sign-off's lock check had nothing 
 there. Its killed wear run printed a failing verdict into the same log file as the release run
 after the release had started; that verdict is not the release's.
 
+The grade's sign-off report of run 54 (build/so_140/report.json), whose final DEF the release's
+equals and whose figures the release repeated, gave::
+
+    pass setup/func/slow_1p08V_125C: 0.080673 ns (at least 0), u_peak0.right_search_a[17]$_DFF_PP0_/Q to u_peak0.width_b[4]$_DFF_PP0_/D
+    pass hold/func/fast_1p32V_m40C: 0.091429 ns (at least 0), pwdata[8] to u_apb_bridge.core_write_data[8]$_DFF_P_/D
+    pass drop/VDD: 0.08025 % (at most 3), 0.963 mV at clkbuf_9_4__f_clk (461.04, 967.172)
+    pass total: 22.51 mW on the run test=workload,cases=cases,period_ns=7.142, mode func, corner typ_1p20V_25C
+    pass power_mw: 22.507 (at most 29)
+
 The grade's sign-off figures: setup +0.081 ns and hold +0.091 ns at 7.142 ns, power 22.51 mW
 (clock 6.77, sequential 12.08, combinational 2.92, SRAMs 0.74) against the goal of 29.0 mW, IR drop
 0.08%. The spare list check passed with ``44 full groups, at most 51 by the plan`` and ``138 logic
